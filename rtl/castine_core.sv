@@ -74,7 +74,7 @@ module castine_core
   logic        hold_clk;
   logic        input_clk;
   logic        input_clk_en_next;
-  logic        vin_clock_present;
+  logic        input_run_next;
   logic        elastic_clk;
   logic        elastic_clk_en_next;
   logic        elastic_open;                    // elastic root gate passes this cycle's edge
@@ -357,8 +357,8 @@ module castine_core
   );
 
   // INPUT AND ELASTIC ROOT GATES
-  // The input section runs while vin_clk toggles, so it stops when the input is lost. A register
-  // write opens it for the cycle of a counter clear. The elastic section runs a cycle ahead of
+  // The input section runs when the input port wakes it and while it holds a word or an output. A
+  // register write opens it for the cycle of a counter clear. The elastic section runs a cycle ahead of
   // each read request, while the scaler runs, while a read or write is in flight, for the cycle
   // after a field start, an input cut or a change of input_lost, and during BIST. The field start
   // and the cut reach its gated side one cycle late.
@@ -370,7 +370,7 @@ module castine_core
     end
   end
 
-  assign input_clk_en_next = vin_clock_present | regs_clk_en_next;
+  assign input_clk_en_next = input_run_next | regs_clk_en_next;
   assign elastic_clk_en_next = rd_req_next | rd_req | scaler_busy | vs_valid | elastic_busy | (pix_valid & pix_sof)
                                | input_cut | (input_lost ^ input_lost_q) | bist_busy;
 
@@ -467,6 +467,7 @@ module castine_core
     .vin_rst_n          (vin_rst_n),
     .clk                (core_clk),
     .run_clk            (input_clk),
+    .tick               (tick27),
     .core_rst_n         (core_rst_n),
     .test_en            (scan_en),
     .vin_valid          (vin_valid),
@@ -482,7 +483,7 @@ module castine_core
     .pix_field          (pix_field),
     .pix_eof            (pix_eof),
     .input_lost         (input_lost),
-    .clock_present      (vin_clock_present),
+    .run_en_next        (input_run_next),
     .input_cut          (input_cut),
     .sts_fifo_overflow  (cnt_value[0]),
     .sts_input_dropped  (cnt_value[1])
@@ -637,6 +638,7 @@ module castine_core
   vout u_vout (
     .clk                 (core_clk),
     .rst_n               (core_rst_sync_n),
+    .test_en             (scan_en),
     .clk27               (clk27),
     .tick27              (tick27),
     .cfg_standard        (cfg_standard),
@@ -672,6 +674,7 @@ module castine_core
   refpath u_refpath (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
+    .test_en           (scan_en),
     .clk27             (clk27),
     .tick27            (tick27),
     .spi_clk           (spi_clk),

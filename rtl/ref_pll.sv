@@ -2,6 +2,8 @@
 module ref_pll (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
+  input  logic        wake,               // an input may be set at the end of this cycle
   input  logic        cfg_standard,       // 0 = 525, 1 = 625
   input  logic        cfg_pll_enable,
   input  logic [7:0]  cfg_kp,
@@ -60,6 +62,24 @@ module ref_pll (
   assign half_line = cfg_standard ? HALF_LINE_625 : HALF_LINE_525;
   assign line_length = cfg_standard ? LINE_625 : LINE_525;
 
+  // LOOP GATE
+  // The loop runs for its sequence, for the cycles in which the slicer may hand it an edge, a pulse
+  // or a line wrap, and to clear itself when disabled. A clear ordered by a register write
+  // therefore lands one cycle after the write.
+  logic loop_clk;
+  logic loop_clear;
+
+  assign loop_clear = !cfg_pll_enable && ((integral != 27'sd0) || (dac_word != cfg_dac_center)
+                                          || (inside_count != 5'd0) || (outside_count != 3'd0) || locked);
+
+  root_gate u_loop_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (test_en),
+    .en_next (wake || (step != IDLE) || edge_valid || loop_clear),
+    .gclk    (loop_clk)
+  );
+
   // LOOP SEQUENCE
   // One update takes 13 cycles: wrap, saturate, 8 shift-add steps for both gains, integrate,
   // sum and limit.
@@ -67,7 +87,7 @@ module ref_pll (
   assign addend_i = cfg_ki[bit_index] ? 24'(error) : 24'sd0;
   assign integral_sum = 28'(integral) + 28'(product_i);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge loop_clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= IDLE;
       bit_index <= 3'd7;
@@ -127,12 +147,15 @@ module ref_pll (
 
   // INTEGRATOR AND DAC WORD
   // The integrator is held within the range that the DAC word can use, so it recovers at once
-  // when the error changes sign. With the loop disabled the word rests at the centre.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // when the error changes sign. With the loop disabled the word rests at the centre, and each
+  // register is written only when it differs, so that its clock gate stays shut.
+  always_ff @(posedge loop_clk or negedge rst_n) begin
     if (!rst_n) begin
       integral <= 27'sd0;
     end else if (!cfg_pll_enable) begin
-      integral <= 27'sd0;
+      if (integral != 27'sd0) begin
+        integral <= 27'sd0;
+      end
     end else if (step == INTEGRATE) begin
       if (integral_sum > 28'(INTEGRAL_MAX)) begin
         integral <= INTEGRAL_MAX;
@@ -144,11 +167,13 @@ module ref_pll (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge loop_clk or negedge rst_n) begin
     if (!rst_n) begin
       dac_word <= 16'h8000;
     end else if (!cfg_pll_enable) begin
-      dac_word <= cfg_dac_center;
+      if (dac_word != cfg_dac_center) begin
+        dac_word <= cfg_dac_center;
+      end
     end else if (step == OUTPUT) begin
       if (dac_sum < 20'sd0) begin
         dac_word <= 16'h0000;
@@ -170,7 +195,7 @@ module ref_pll (
   assign measured = (step == MULTIPLY) && (bit_index == 3'd7);
   assign missing = line_wrap && (lines_without_pulse >= 2'd2);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge loop_clk or negedge rst_n) begin
     if (!rst_n) begin
       lines_without_pulse <= 2'd0;
     end else if (pulse_seen) begin
@@ -180,15 +205,17 @@ module ref_pll (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge loop_clk or negedge rst_n) begin
     if (!rst_n) begin
       inside_count <= 5'd0;
       outside_count <= 3'd0;
       locked <= 1'b0;
     end else if (!cfg_pll_enable) begin
-      inside_count <= 5'd0;
-      outside_count <= 3'd0;
-      locked <= 1'b0;
+      if ((inside_count != 5'd0) || (outside_count != 3'd0) || locked) begin
+        inside_count <= 5'd0;
+        outside_count <= 3'd0;
+        locked <= 1'b0;
+      end
     end else if (measured && in_window) begin
       outside_count <= 3'd0;
       if (inside_count != LOCK_LINES) begin

@@ -2,12 +2,14 @@
 module ref_slicer (
   input  logic        clk,                // core_clk
   input  logic        rst_n,
+  input  logic        test_en,
   input  logic        clk27,
   input  logic        tick27,
   input  logic [9:0]  adc_data,           // clk27
   input  logic        cfg_standard,       // 0 = 525, 1 = 625
   input  logic [9:0]  cfg_ref_level,
   input  logic        line_start,
+  output logic        pll_wake,           // a loop input may be set at the end of this cycle
   output logic        line_wrap,          // sample index has returned to 0
   output logic        pulse_seen,         // any sync pulse, equalizing and broad included
   output logic        edge_valid,
@@ -44,6 +46,9 @@ module ref_slicer (
   logic [9:0]  width;
   logic        falling;
   logic        rising;
+  logic        sample_clk;
+  logic        wrap_next;
+  logic        slice_clk;
 
   logic        divide_busy;
   logic [2:0]  divide_count;
@@ -84,6 +89,27 @@ module ref_slicer (
     end
   end
 
+  // SAMPLE AND SLICE GATES
+  // The sample stage loads once a sample and the slicer a cycle later, so each runs on a gate that
+  // passes only its edge.
+  root_gate u_sample_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (test_en),
+    .en_next (tick27),
+    .gclk    (sample_clk)
+  );
+
+  root_gate u_slice_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (test_en),
+    .en_next (sample_load),
+    .gclk    (slice_clk)
+  );
+
+  assign pll_wake = wrap_next | rising;
+
   // SAMPLE INDEX
   // line_start restarts the index so that the sample taken on the clk27 edge launching the 0H
   // word gets index 0. That sample is the second one read after line_start.
@@ -101,28 +127,33 @@ module ref_slicer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign wrap_next = sample_load && !(restart_pending && !line_start) && (index >= index_last);
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample <= 10'd0;
       sample_prev <= 10'd0;
       index <= 11'd0;
       index_prev <= 11'd0;
+    end else if (sample_load) begin
+      sample <= adc_sample;
+      sample_prev <= sample;
+      index_prev <= index;
+      if (restart_pending && !line_start) begin
+        index <= index_last;
+      end else if (index >= index_last) begin
+        index <= 11'd0;
+      end else begin
+        index <= index + 11'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       line_wrap <= 1'b0;
     end else begin
-      line_wrap <= 1'b0;
-      if (sample_load) begin
-        sample <= adc_sample;
-        sample_prev <= sample;
-        index_prev <= index;
-        if (restart_pending && !line_start) begin
-          index <= index_last;
-        end else if (index >= index_last) begin
-          index <= 11'd0;
-          line_wrap <= 1'b1;
-        end else begin
-          index <= index + 11'd1;
-        end
-      end
+      line_wrap <= wrap_next;
     end
   end
 
@@ -136,7 +167,7 @@ module ref_slicer (
   assign rising = slice_step && in_pulse && above;
 
   // The state starts inside a pulse so that the first edge after reset is a real falling one.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge slice_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_pulse <= 1'b1;
       width <= 10'd0;

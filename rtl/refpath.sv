@@ -2,6 +2,7 @@
 module refpath (
   input  logic        clk,                // core_clk
   input  logic        rst_n,
+  input  logic        test_en,
   input  logic        clk27,
   input  logic        tick27,
   input  logic        spi_clk,
@@ -26,6 +27,7 @@ module refpath (
   output logic        dac_cs_n            // spi_clk
 );
 
+  logic        pll_wake;
   logic        line_wrap;
   logic        pulse_seen;
   logic        edge_valid;
@@ -35,12 +37,14 @@ module refpath (
   ref_slicer u_slicer (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_en       (test_en),
     .clk27         (clk27),
     .tick27        (tick27),
     .adc_data      (adc_data),
     .cfg_standard  (cfg_standard),
     .cfg_ref_level (cfg_ref_level),
     .line_start    (line_start),
+    .pll_wake      (pll_wake),
     .line_wrap     (line_wrap),
     .pulse_seen    (pulse_seen),
     .edge_valid    (edge_valid),
@@ -53,6 +57,8 @@ module refpath (
   ref_pll u_pll (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_en         (test_en),
+    .wake            (pll_wake),
     .cfg_standard    (cfg_standard),
     .cfg_pll_enable  (cfg_pll_enable),
     .cfg_kp          (cfg_kp),

@@ -3,12 +3,15 @@ module vin_fifo #(
   parameter int WIDTH = 24,
   parameter int ADDR_BITS = 4
 ) (
-  input  logic             wr_clk,
+  input  logic             wr_clk,                  // stops while no word arrives
+  input  logic             wr_sync_clk,             // free-running write clock
   input  logic             wr_rst_n,
   input  logic             test_en,
   input  logic             wr_push,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_full,
+  output logic             wr_done,
+  output logic             wr_quarter,              // every fourth write
   input  logic             rd_clk,
   input  logic             rd_rst_n,
   output logic             rd_valid,
@@ -32,6 +35,8 @@ module vin_fifo #(
   assign wr_full = wr_gray == {~rd_gray_at_wr[ADDR_BITS:ADDR_BITS-1], rd_gray_at_wr[ADDR_BITS-2:0]};
   assign write = wr_push & ~wr_full;
   assign wr_bin_next = wr_bin + 1'b1;
+  assign wr_done = write;
+  assign wr_quarter = wr_bin_next[ADDR_BITS-3:0] == '0;
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
@@ -62,10 +67,11 @@ module vin_fifo #(
     assign mem[entry] = entry_q;
   end
 
+  // The full flag must follow the reads while the write clock is stopped.
   sync_2ff #(
     .WIDTH (ADDR_BITS + 1)
   ) u_sync_rd_gray (
-    .clk   (wr_clk),
+    .clk   (wr_sync_clk),
     .rst_n (wr_rst_n),
     .d     (rd_gray),
     .q     (rd_gray_at_wr)

@@ -4,6 +4,7 @@ module vin_port (
   input  logic        vin_rst_n,
   input  logic        clk,
   input  logic        run_clk,                  // clk behind the input root gate
+  input  logic        tick,                     // one core cycle in five
   input  logic        core_rst_n,
   input  logic        test_en,
   input  logic        vin_valid,
@@ -19,7 +20,7 @@ module vin_port (
   output logic        pix_field,
   output logic        pix_eof,
   output logic        input_lost,
-  output logic        clock_present,            // vin_clk has toggled within the last 1 us
+  output logic        run_en_next,              // enable of the input root gate for the next cycle
   output logic        input_cut,                // the read side has entered reset
   output logic [15:0] sts_fifo_overflow,
   output logic [15:0] sts_input_dropped
@@ -29,7 +30,15 @@ module vin_port (
 
   // One missing 625 field leaves exactly 40 ms between field starts, so the timeout sits halfway
   // between one and two missing fields instead of on the first.
-  localparam int FIELD_TIMEOUT = 6_750_000;     // 50 ms, two and a half 625 field periods
+  localparam int FIELD_TIMEOUT = 1_350_000;     // 50 ms of ticks, two and a half 625 field periods
+
+  // The core side runs this many cycles after a wake-up, enough for the write pointer, the overflow
+  // count and the dropped-word toggle to cross its two-flop synchronizers.
+  localparam int WAKE_CYCLES = 4;
+
+  // The core side is woken this many cycles after the last vin_clk edge, well before the clock is
+  // declared missing, so that the words of a cut line leave ahead of the loss.
+  localparam int WAKE_AFTER_STOP = 8;
 
   // RESETS
   logic both_rst_n;
@@ -68,6 +77,7 @@ module vin_port (
   logic        capture_valid;
   logic [19:0] capture_data;
   logic        write_open;                      // write side out of reset, seen in vin_clk
+  logic        word_clk;                        // vin_clk edges that take a captured word
 
   always_ff @(posedge vin_clk or negedge vin_local_rst_n) begin
     if (!vin_local_rst_n) begin
@@ -80,6 +90,16 @@ module vin_port (
   always_ff @(posedge vin_clk) begin
     capture_data <= vin_data;
   end
+
+  // The decoder, the line and field state, the FIFO's write side and the counts of the write side
+  // change only on a captured word, so their clock passes only the edges that take one.
+  root_gate u_word_gate (
+    .clk     (vin_clk),
+    .rst_n   (vin_local_rst_n),
+    .test_en (test_en),
+    .en_next (vin_valid),
+    .gclk    (word_clk)
+  );
 
   // The release of the write-side reset is resynchronized so that words are either decoded or counted as dropped.
   sync_2ff #(
@@ -112,7 +132,7 @@ module vin_port (
   assign word_xyz = word_valid & (trs_step == 2'd3);
   assign pixel_in = word_valid & line_active & ~word_ones;
 
-  always_ff @(posedge vin_clk or negedge wr_rst_n) begin
+  always_ff @(posedge word_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       trs_step <= 2'd0;
     end else if (word_valid) begin
@@ -127,7 +147,7 @@ module vin_port (
   end
 
   // XYZ carries 1, F, V, H in its top bits. A 3FF word always ends the active line.
-  always_ff @(posedge vin_clk or negedge wr_rst_n) begin
+  always_ff @(posedge word_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       line_active <= 1'b0;
       line_start <= 1'b0;
@@ -169,7 +189,7 @@ module vin_port (
   assign push_eol = word_valid & word_ones;
   assign push = hold_valid & (pixel_in | push_eol);
 
-  always_ff @(posedge vin_clk or negedge wr_rst_n) begin
+  always_ff @(posedge word_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       hold_valid <= 1'b0;
     end else if (pixel_in) begin
@@ -179,7 +199,7 @@ module vin_port (
     end
   end
 
-  always_ff @(posedge vin_clk) begin
+  always_ff @(posedge word_clk) begin
     if (pixel_in) begin
       hold_data <= capture_data;
       hold_sol <= line_start;
@@ -197,7 +217,7 @@ module vin_port (
   assign eof_push = word_xyz & word_y[7] & field_rows;
   assign push_flags = eof_push ? 5'b00001 : {hold_sol, push_eol, hold_sof, hold_field, 1'b0};
 
-  always_ff @(posedge vin_clk or negedge wr_rst_n) begin
+  always_ff @(posedge word_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       field_rows <= 1'b0;
     end else if (pixel_in) begin
@@ -210,21 +230,26 @@ module vin_port (
   // FIFO
   logic        fifo_valid;
   logic [24:0] fifo_word;
+  logic        fifo_write;
+  logic        fifo_quarter;
 
   vin_fifo #(
     .WIDTH     (25),
     .ADDR_BITS (4)
   ) u_fifo (
-    .wr_clk   (vin_clk),
-    .wr_rst_n (wr_rst_n),
-    .test_en  (test_en),
-    .wr_push  (push | eof_push),
-    .wr_data  ({hold_data, push_flags}),
-    .wr_full  (fifo_full),
-    .rd_clk   (run_clk),
-    .rd_rst_n (rd_rst_n),
-    .rd_valid (fifo_valid),
-    .rd_data  (fifo_word)
+    .wr_clk      (word_clk),
+    .wr_sync_clk (vin_clk),
+    .wr_rst_n    (wr_rst_n),
+    .test_en     (test_en),
+    .wr_push     (push | eof_push),
+    .wr_data     ({hold_data, push_flags}),
+    .wr_full     (fifo_full),
+    .wr_done     (fifo_write),
+    .wr_quarter  (fifo_quarter),
+    .rd_clk      (run_clk),
+    .rd_rst_n    (rd_rst_n),
+    .rd_valid    (fifo_valid),
+    .rd_data     (fifo_word)
   );
 
   // OVERFLOW COUNT TRANSFER
@@ -234,7 +259,7 @@ module vin_port (
 
   assign overflow_bin_next = overflow_bin + 4'd1;
 
-  always_ff @(posedge vin_clk or negedge wr_rst_n) begin
+  always_ff @(posedge word_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       overflow_bin <= '0;
       overflow_gray <= '0;
@@ -255,7 +280,7 @@ module vin_port (
   assign cut_word = word_valid & ~code_seen & ~word_ones & (trs_step == 2'd0);
   assign cut_end = word_xyz & ~code_seen & word_y[6];
 
-  always_ff @(posedge vin_clk or negedge wr_rst_n) begin
+  always_ff @(posedge word_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       code_seen <= 1'b0;
       cut_count <= '0;
@@ -279,11 +304,19 @@ module vin_port (
   logic        drop_taken;
   logic        drop_take_seen;
   logic        drop_toggle;
+  logic        drop_clk;
 
   assign drop_take = write_open & code_seen & ~drop_taken & (drop_pending != 16'd0);
   assign drop_cut_sum = {1'b0, drop_pending} + {6'd0, cut_count};
 
-  always_ff @(posedge vin_clk or negedge vin_local_rst_n) begin
+  cg_cell u_cg_drop (
+    .clk     (vin_clk),
+    .en      ((capture_valid & ~write_open) | cut_end | drop_take | drop_take_seen),
+    .test_en (test_en),
+    .gclk    (drop_clk)
+  );
+
+  always_ff @(posedge drop_clk or negedge vin_local_rst_n) begin
     if (!vin_local_rst_n) begin
       drop_pending <= '0;
     end else if (capture_valid && !write_open) begin
@@ -297,7 +330,7 @@ module vin_port (
     end
   end
 
-  always_ff @(posedge vin_clk or negedge wr_rst_n) begin
+  always_ff @(posedge drop_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       drop_value <= '0;
       drop_taken <= 1'b0;
@@ -323,6 +356,20 @@ module vin_port (
       vin_toggle <= 1'b0;
     end else begin
       vin_toggle <= ~vin_toggle;
+    end
+  end
+
+  // WAKE-UP TOGGLE
+  // The core side sleeps until it is told of work: every fourth word, a line end, an end-of-field
+  // marker, an overflow or a dropped-word count. Words in between wait in the FIFO, which holds
+  // sixteen, and leave in a burst.
+  logic wake_toggle;
+
+  always_ff @(posedge vin_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      wake_toggle <= 1'b0;
+    end else if ((fifo_write && (fifo_quarter || push_eol || eof_push)) || (push && fifo_full) || drop_take_seen) begin
+      wake_toggle <= ~wake_toggle;
     end
   end
 
@@ -492,7 +539,8 @@ module vin_port (
   logic        vin_toggle_core;
   logic        vin_toggle_seen;
   logic [7:0]  clock_timer;
-  logic [22:0] field_timer;
+  logic [20:0] field_timer;
+  logic        field_clk;
   logic        clock_missing;
   logic        field_missing;
   logic        field_seen;
@@ -507,10 +555,9 @@ module vin_port (
   );
 
   assign clock_missing = clock_timer == 8'(CLOCK_TIMEOUT);
-  assign field_missing = field_timer == 23'(FIELD_TIMEOUT);
+  assign field_missing = field_timer == 21'(FIELD_TIMEOUT);
   assign field_seen = fifo_valid & word_sof;
 
-  assign clock_present = ~clock_missing;
 
   always_ff @(posedge clk or negedge core_local_rst_n) begin
     if (!core_local_rst_n) begin
@@ -526,15 +573,22 @@ module vin_port (
     end
   end
 
-  // The field timer stops with the input root gate once vin_clk is missing, which has already
-  // marked the input lost.
-  always_ff @(posedge run_clk or negedge core_local_rst_n) begin
+  // The field timer counts ticks, and stops once vin_clk is missing, which has already marked the
+  // input lost.
+  cg_cell u_cg_field_timer (
+    .clk     (clk),
+    .en      (field_seen | (tick & ~field_missing & ~clock_missing)),
+    .test_en (test_en),
+    .gclk    (field_clk)
+  );
+
+  always_ff @(posedge field_clk or negedge core_local_rst_n) begin
     if (!core_local_rst_n) begin
       field_timer <= '0;
     end else if (field_seen) begin
       field_timer <= '0;
-    end else if (!field_missing) begin
-      field_timer <= field_timer + 23'd1;
+    end else begin
+      field_timer <= field_timer + 21'd1;
     end
   end
 
@@ -549,5 +603,52 @@ module vin_port (
       end
     end
   end
+
+  // CORE SIDE WAKE-UP
+  // The wake-up toggle is watched on the free-running clock while vin_clk is present. A wake-up also
+  // comes a few cycles after a stop of vin_clk and at the loss of the input, so that no word waits
+  // in the FIFO through a loss. The count covers the two synchronizer stages between a wake-up and
+  // the first word read.
+  logic       wake_clk;
+  logic       wake_core;
+  logic       wake_seen;
+  logic       wake_start;
+  logic [2:0] wake_count;
+
+  assign wake_start = (wake_core ^ wake_seen) | (clock_timer == 8'(WAKE_AFTER_STOP))
+                      | (~input_lost & (clock_missing | field_missing));
+
+  cg_cell u_cg_wake (
+    .clk     (clk),
+    .en      (~clock_missing | wake_start | (wake_count != '0)),
+    .test_en (test_en),
+    .gclk    (wake_clk)
+  );
+
+  sync_2ff #(
+    .WIDTH (1)
+  ) u_sync_wake (
+    .clk   (wake_clk),
+    .rst_n (rd_rst_n),
+    .d     (wake_toggle),
+    .q     (wake_core)
+  );
+
+  always_ff @(posedge wake_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      wake_seen <= 1'b0;
+      wake_count <= '0;
+    end else begin
+      wake_seen <= wake_core;
+      if (wake_start) begin
+        wake_count <= 3'(WAKE_CYCLES);
+      end else if (wake_count != '0) begin
+        wake_count <= wake_count - 3'd1;
+      end
+    end
+  end
+
+  // The section also runs while it holds a word or an output.
+  assign run_en_next = wake_start | (wake_count != '0) | fifo_valid | pix_valid | pix_eof;
 
 endmodule

@@ -2,6 +2,7 @@
 module vout (
   input  logic        clk,                // core_clk
   input  logic        rst_n,
+  input  logic        test_en,
   input  logic        clk27,
   input  logic        tick27,
   input  logic        cfg_standard,       // 0 = 525, 1 = 625
@@ -33,6 +34,10 @@ module vout (
   output logic [9:0]  vout_data           // clk27
 );
 
+  logic [2:0]  load_next;
+  logic        advance_clk;
+  logic        format_clk;
+  logic        word_clk;
   logic        format_load;
   logic        word_load;
   logic [10:0] h_count;
@@ -44,8 +49,36 @@ module vout (
   logic        pixel_on;
   logic [9:0]  pixel_value;
 
+  // WORD PHASE GATES
+  // Most of the raster and formatter registers load once a word, each in its own cycle of the five,
+  // so they run on gates that pass only those edges.
+  root_gate u_advance_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (test_en),
+    .en_next (load_next[0]),
+    .gclk    (advance_clk)
+  );
+
+  root_gate u_format_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (test_en),
+    .en_next (load_next[1]),
+    .gclk    (format_clk)
+  );
+
+  root_gate u_word_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (test_en),
+    .en_next (load_next[2]),
+    .gclk    (word_clk)
+  );
+
   vout_timing u_timing (
     .clk               (clk),
+    .advance_clk       (advance_clk),
     .rst_n             (rst_n),
     .tick27            (tick27),
     .cfg_standard      (cfg_standard),
@@ -59,6 +92,7 @@ module vout (
     .ref_locked        (ref_locked),
     .ref_field_start   (ref_field_start),
     .ref_line_at_start (ref_line_at_start),
+    .load_next         (load_next),
     .format_load       (format_load),
     .word_load         (word_load),
     .h_count           (h_count),
@@ -75,6 +109,7 @@ module vout (
 
   vout_fetch u_fetch (
     .clk           (clk),
+    .format_clk    (format_clk),
     .rst_n         (rst_n),
     .format_load   (format_load),
     .h_count       (h_count),
@@ -97,7 +132,8 @@ module vout (
   );
 
   vout_format u_format (
-    .clk          (clk),
+    .format_clk   (format_clk),
+    .word_clk     (word_clk),
     .rst_n        (rst_n),
     .clk27        (clk27),
     .format_load  (format_load),

@@ -1,6 +1,7 @@
 // Elastic buffer reader that keeps one SRAM word ahead of the output pixel.
 module vout_fetch (
   input  logic        clk,
+  input  logic        format_clk,         // clk edges that end a format_load cycle
   input  logic        rst_n,
   input  logic        format_load,
   input  logic [10:0] h_count,
@@ -84,7 +85,7 @@ module vout_fetch (
   assign word_change = pixel_on && luma_slot && (sub_pixel == 2'd2) && (pixels_left != 10'd1);
   assign fetch_more = (pixels_unread != 10'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge format_clk or negedge rst_n) begin
     if (!rst_n) begin
       pixel_on <= 1'b0;
       sub_pixel <= 2'd0;
@@ -182,7 +183,7 @@ module vout_fetch (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge format_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_current <= '0;
     end else if (format_load && (h_count != EAV_START) && (picture_start || word_change)) begin

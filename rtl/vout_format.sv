@@ -1,6 +1,7 @@
 // BT.656 word formatter with timing reference codes and the clk27 output register.
 module vout_format (
-  input  logic        clk,
+  input  logic        format_clk,         // clk edges that end a format_load cycle
+  input  logic        word_clk,           // clk edges that end a word_load cycle
   input  logic        rst_n,
   input  logic        clk27,
   input  logic        format_load,
@@ -40,7 +41,7 @@ module vout_format (
   assign status_word = {1'b1, field_bit, vblank, reference_bit, vblank ^ reference_bit, field_bit ^ reference_bit,
                         field_bit ^ vblank, field_bit ^ vblank ^ reference_bit, 2'b00};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge format_clk or negedge rst_n) begin
     if (!rst_n) begin
       code_word <= 1'b0;
       code_value <= 10'd0;
@@ -67,7 +68,7 @@ module vout_format (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_next <= 10'd0;
     end else if (word_load) begin

@@ -1,6 +1,7 @@
 // Output raster generator for 525 and 625 lines with its genlock alignment.
 module vout_timing (
   input  logic        clk,
+  input  logic        advance_clk,        // clk edges that end an advance cycle
   input  logic        rst_n,
   input  logic        tick27,
   input  logic        cfg_standard,       // 0 = 525, 1 = 625
@@ -14,6 +15,7 @@ module vout_timing (
   input  logic        ref_locked,
   input  logic        ref_field_start,
   input  logic [9:0]  ref_line_at_start,
+  output logic [2:0]  load_next,          // advance, format_load and word_load of the next cycle
   output logic        format_load,        // formatter decode stage loads this cycle
   output logic        word_load,          // formatter output word loads this cycle
   output logic [10:0] h_count,
@@ -81,6 +83,7 @@ module vout_timing (
     end
   end
 
+  assign load_next = tick_delay[2:0];
   assign advance = tick_delay[1];
   assign format_load = tick_delay[2];
   assign word_load = tick_delay[3];
@@ -91,7 +94,7 @@ module vout_timing (
   assign line_total = cfg_standard ? LINES_625 : LINES_525;
   assign line_step = advance && (h_count == LAST_ACTIVE);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge advance_clk or negedge rst_n) begin
     if (!rst_n) begin
       h_count <= 11'd0;
     end else if (advance) begin
@@ -129,7 +132,7 @@ module vout_timing (
   // NEXT LINE DECODE
   // Three register stages, each loaded once a word, follow a change of line_count. Their
   // results are taken at the next line step, a whole line later.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge advance_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_line <= 10'd2;
     end else if (advance) begin
@@ -165,7 +168,7 @@ module vout_timing (
   // at the top of the window never eats into the frame store's lead.
   assign decode_lead_line = next_line + {6'd0, cfg_fs_lead} - {1'b0, cfg_out_top};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge advance_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_field <= 1'b0;
       next_vblank <= 1'b1;
@@ -189,7 +192,7 @@ module vout_timing (
 
   assign picture_offset = next_window_index - {1'b0, cfg_out_top};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge advance_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_picture <= 1'b0;
       next_picture_index <= 9'd0;
@@ -213,7 +216,7 @@ module vout_timing (
   end
 
   // CURRENT LINE
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge advance_clk or negedge rst_n) begin
     if (!rst_n) begin
       picture_on <= 1'b0;
       field_bit <= 1'b0;

@@ -135,8 +135,8 @@ reason = "board load of 5 pF on every output pad, beyond the pad's Liberty limit
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_vin_port.u_fifo.wr_gray", "u_core.u_vin_port.u_fifo.rd_gray", "u_core.u_vin_port.overflow_gray", "u_core.u_vin_port.vin_toggle", "u_core.u_vin_port.drop_toggle", "u_core.u_vin_port.input_lost", "u_core.u_elastic.u_request.req_toggle", "u_core.u_elastic.u_request.u_fs_port.ack_toggle", "u_core.u_ring_node.request_toggle", "u_core.u_ring_node.ack_toggle"]
-reason = "Gray-coded FIFO pointers and overflow count, toggles of the two handshakes, the input clock's activity toggle and the input-loss level, each through two flops"
+from = ["u_core.u_vin_port.u_fifo.wr_gray", "u_core.u_vin_port.u_fifo.rd_gray", "u_core.u_vin_port.overflow_gray", "u_core.u_vin_port.vin_toggle", "u_core.u_vin_port.wake_toggle", "u_core.u_vin_port.drop_toggle", "u_core.u_vin_port.input_lost", "u_core.u_elastic.u_request.req_toggle", "u_core.u_elastic.u_request.u_fs_port.ack_toggle", "u_core.u_ring_node.request_toggle", "u_core.u_ring_node.ack_toggle"]
+reason = "Gray-coded FIFO pointers and overflow count, toggles of the two handshakes, the input clock's activity toggle, the input port's wake-up toggle and the input-loss level, each through two flops"
 
 [[crossing]]
 scheme = "synchroniser"
