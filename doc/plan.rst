@@ -311,6 +311,26 @@ SD line.
   node's core side, the reset synchronizers, the clock divider, the input-loss detector, the
   frame-store request queue with the elastic buffer's field bookkeeping and status counters, the
   field idle timeout and the root gates' own enable registers.
+* The logic that runs in idle works at the 27 MHz word and sample rate, so most of it sits behind
+  phase gates that pass one edge in five: vout's raster counters and decode (the advance cycle),
+  its formatter decode and pixel pointer (format_load), its output word (word_load), the reference
+  path's sample stage (the cycle after tick27) and its slicer (the cycle after that). The phase
+  locked loop runs behind a gate of its own, open for its 13-cycle sequence once a line, for the
+  cycles in which the slicer hands it an edge, a pulse or a line wrap, and to clear itself once
+  when disabled.
+* The input section's core side sleeps between bursts of words. The write side toggles a wake-up
+  flag on every fourth word written, on a line end, an end-of-field marker, an overflow and a
+  dropped-word count. The flag crosses on two flops of the free-running clock, and each wake-up
+  holds the section open for four cycles, enough for the write pointer to cross. The section also
+  wakes eight cycles after the last vin_clk edge and at the loss of the input, so no word waits in
+  the FIFO through a loss. The field timer counts ticks of the 27 MHz phase on a gate of its own.
+* On vin_clk, the capture flops, the read pointer's synchronizer (for the full flag), the write
+  side's reset synchronizers and the activity and wake-up toggles run on every edge. The decoder,
+  the end-of-line lookahead, the FIFO's write side and the overflow and cut-line counts sit behind a
+  root gate whose enable register samples vin_valid beside the capture flop, so they see only the
+  edges that take a captured word. The dropped-word count has a gate of its own.
+* Registers that hold a constant while a function is disabled are written only when they differ,
+  so the PLL's integrator, DAC word and lock counters stay gated with the loop off.
 * Each is a ``root_gate``, which holds the gate and the register that drives its enable. The gate
   passes the edge at the end of cycle t+1 when the enable was high in cycle t, so every term is an
   event of the next cycle, taken one stage before the section sees it (see the table). The gated
@@ -332,10 +352,24 @@ SD line.
      - enable for the next cycle
    * - input
      - core side of ``vin_port``: FIFO read side, stream, pixel stage, count transfers, status
-       counters, field timer
-     - vin_clk toggled within the last 1 us (the section's clock stops 1 us after vin_clk and
-       restarts within 4 cycles of it, which the 16-word FIFO absorbs), or the ring's bus request,
-       one cycle before a counter clear
+       counters
+     - a wake-up from the write side and the four cycles after it; a word in the FIFO; a pixel or
+       marker in the output register; eight cycles after the last vin_clk edge; the loss of the
+       input; the ring's bus request, one cycle before a counter clear
+   * - input word (vin_clk)
+     - decoder, end-of-line lookahead, FIFO write side and entry gates, overflow and cut-line counts
+     - vin_valid at the pad, sampled beside the capture flop
+   * - advance, format, word (vout)
+     - raster counters and next-line decode; formatter decode, pixel pointer and current word;
+       output word
+     - the tick27 delay line, one stage ahead of advance, format_load and word_load
+   * - sample, slice (reference path)
+     - ADC sample, previous sample and indices; pulse state and width
+     - tick27; the sample load
+   * - loop (reference path)
+     - the PLL's sequence, integrator, DAC word and lock detector
+     - a rising pulse edge or a line wrap in the next cycle, the sequence running, or a clear
+       pending with the loop disabled
    * - scaler
      - ``hscale`` and ``vscale`` with coef_y, coef_c, coef_v and line0 to line3
      - the input port's output register holding a pixel or end-of-field marker, one cycle before
@@ -419,20 +453,75 @@ corner, mW; a subtree counts its buffers, gates and flops, not its combinational
      - 7.70 (47.3 %)
      - 2.42 (14.9 %)
 
-Idle meets its limit by 0.1 % and SD misses by 7.3 %. At SD the input section and the vin_clk tree
-run as at full load, because vin_clk runs at 74.25 MHz in both and the input section's gate follows
-vin_clk. The scaler's gate is open in 16 % of SD cycles, and each burst of pixels wakes its subtree
-of 206 buffers. The always-running trunk stayed at 91 cells and 3.5 pF: its sinks lie in the east
-strip about 2 mm from the core_clk pad, and a placement region that drew them together broke
-routing (run record "Routing, NW.b1 and setup at their causes"). The next steps are the input
-section's gate opened by FIFO activity, a gate behind the vin_clk capture stage, and vout's word
-registers on the elastic section's clock.
+Idle met its limit by 0.1 % and SD missed by 7.3 %. At SD the input section and the vin_clk tree
+ran as at full load, because vin_clk runs at 74.25 MHz in both and the input section's gate
+followed vin_clk. The always-running trunk reached 210 sinks (104 clock gates, 104 flops) in the
+east strip, about 2 mm of tree from the core_clk pad, and 89 of the gates belonged to vout and the
+reference path, whose registers load once a word or a sample.
+
+The two ratios must be budgeted together. A saving that lowers full load F without lowering idle
+I raises I/F, so with I = 2.42 mW the 0.1 % of margin allowed F to fall by only 0.02 mW. Release
+1.1 therefore takes most of its saving from terms that idle shares, and its budget aims a tenth
+inside each limit: SD at most 36 % and idle at most 13.5 %, so that a different window or corner
+does not flip the result.
+
+.. list-table:: Budget for release 1.1 on paper (mW, typical corner), from the 1.0 figures above
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - change
+     - full load
+     - SD
+     - idle
+   * - release 1.0
+     - 16.29
+     - 7.70
+     - 2.42
+   * - input section woken by the write side: open about a fifth of SD cycles, 0.9 of full load
+       (1.12 mW at SD times 0.8, 1.27 at full load times 0.1); field timer at one edge in five
+     - -0.12
+     - -0.84
+     - +0.01
+   * - vin_clk gate behind the capture stage: 42 sinks left ungated of 163, the rest at the sixth
+       of SD cycles that carry a word (1.05 mW at SD, 0.7 of it in the gated part)
+     - 0.00
+     - -0.65
+     - 0.00
+   * - PLL registers held while the loop is disabled (integrator 0.157 and DAC word 0.087 mW in
+       the full-load and SD runs, which run without a reference)
+     - -0.25
+     - -0.25
+     - 0.00
+   * - phase gates for vout and the reference path: about 60 of the 89 trunk gates and 30 of their
+       flops behind six gates open one cycle in five (10 uW a trunk sink saved four times in five)
+     - -0.35
+     - -0.35
+     - -0.35
+   * - core_clk pad 342 um east, beside the keep-out and above the east strip (a third of the
+       trunk's run)
+     - -0.20
+     - -0.20
+     - -0.20
+   * - budget
+     - 15.37
+     - 5.41 (35.2 %)
+     - 1.88 (12.2 %)
+
+The margins on paper are 4.8 % of F at SD and 2.8 % of F in idle. The SD figure is the tighter
+one: it rests on the input section's duty, which follows the frame store's burst of each SD line
+at the full vin_clk rate (a sixth of vin_clk cycles, 16 % of core cycles), and on the vin_clk gate.
+Every term that idle shares lowers both ratios, so the idle margin does not shrink as SD is won.
+The measured result of release 1.1 is given under Layout results.
 
 Trees
 -----
 
-* The core_clk tree is rooted at the north pad near the middle of the edge and serves the west
-  strip, the column channels and the east strip.
+* The core_clk tree is rooted at the fifth north site from the northeast corner, just west of the
+  keep-out and above the east strip, and serves the west strip, the column channels and the east
+  strip. The east strip holds the logic that runs in every workload (vout, the reference path, the
+  ring node, the divider and the root gates' enable registers), so the always-running part of the
+  tree starts next to it. In release 1.0 the pad sat 342 um further west, near the middle of the
+  edge.
 * vin_clk enters at the southernmost signal site of the west edge and serves the input capture
   flops beside the west pads, the FIFO write side and the request flops of fs_drop and fs_repeat at
   the west end of the south edge. The branch stays in the southwest, so the 6.5 ns output budget
@@ -498,8 +587,8 @@ pad script places. North and south run west to east, east and west run south to 
        iovss_e1, vout_data[2], vout_data[3], vdd_e0, vss_e0, vout_clk, vout_data[4], iovdd_e2,
        iovss_e2, vout_data[5], iovdd_e3, iovss_e3, vout_data[6] to vout_data[9]
    * - north (18)
-     - iovdd_n0, iovss_n0, test_mode, scan_en, vin_rst_n, vdd_n0, vss_n0, core_rst_n, core_clk,
-       iovdd_n1, iovss_n1, ring_rst_n, iovdd_n2, iovss_n2, ring_clk, ring_frame, ring_din, ring_dout
+     - iovdd_n0, iovss_n0, test_mode, scan_en, vin_rst_n, vdd_n0, vss_n0, core_rst_n, iovdd_n1,
+       iovss_n1, ring_rst_n, iovdd_n2, core_clk, iovss_n2, ring_clk, ring_frame, ring_din, ring_dout
 
 The rules behind the order:
 
@@ -507,6 +596,8 @@ The rules behind the order:
   frame-store requests, north the ring, clocks, resets and test pins.
 * vin_clk takes the southernmost west site and fs_drop and fs_repeat the westernmost south sites,
   which keeps the vin_clk branch to the request flops short.
+* core_clk takes the fifth north site from the northeast corner, above the east strip, where the
+  logic that runs in every workload sits.
 * The four sites nearest the northeast corner on the north and east edges carry signals only,
   since no supply may land at the keep-out corner. On the east edge these are vout_data[6] to
   vout_data[9], whose boundary flops sit just south of the keep-out.
