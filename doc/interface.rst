@@ -273,7 +273,8 @@ only, and RC read with any write clearing it.
      - LINE_OVERRUN
      - RC
      - 0
-     - [15:0] rows lost in the line stores
+     - [15:0] fields cut short with picture lines still due in the line stores, one count per
+       field however many lines it loses
    * - 0x15
      - ELASTIC_OVERRUN
      - RC
@@ -465,8 +466,11 @@ included, and it may leave out blanking words. Words with vin_valid low are igno
 * A field starts at the first active line after a TRS with V = 1, or at the first active line whose
   F differs from the previous line's. Its rows r = 0 to R - 1 are its active lines in order, R at
   most 540.
-* A field ends at the next TRS with V = 1 after its last active line, or at the next field start.
-  Rows that the vertical scaler needs beyond the last are then taken as the last row at once.
+* A field ends at the next TRS with V = 1 after its last active line, after 12,000 core cycles
+  without an active word, or at the next field start. At a TRS or after that time, rows that the
+  vertical scaler needs beyond the last are taken as the last row, and later rows are not used
+  until the next field start. At a field start the picture lines still due are lost, as under
+  Where requests meet.
 
 Frame-store interface
 =====================
@@ -888,13 +892,36 @@ Shared resources
        field that starts late is shown, with an underrun for each picture line not yet written
        when it is read.
    * - a field that starts with no field request outstanding
-     - discarded, not written and not counted, with no drop request
+     - The field is discarded. It is not written to the elastic buffer, its words are not counted
+       in INPUT_DROPPED, and no drop is raised. The line stores still take its rows, so it can be
+       cut as below.
+   * - a field that starts while bist_busy = 1, with no field request outstanding
+     - Its active words are counted in INPUT_DROPPED, as is every active word from the end of the
+       line under way at the BIST start. The scalers do not take it and no drop is raised. No field
+       request is raised while bist_busy = 1. The input opens again at the first field start after
+       bist_busy falls, if run = 1.
+   * - a field start, or any other active word, while picture lines of the field before are still
+       due (its rows still arriving, or its last row being repeated after its end)
+     - The field before ends there. Its remaining picture lines are not made, and LINE_OVERRUN
+       increases by one for that field, however many lines it loses. A field start begins its own
+       field as usual, and other words are not used until the next field start. This holds for a
+       field that is discarded for want of a request too.
    * - CONTROL written with pll_enable = 0
      - The loop rests as under Phase loop. The DAC receives DAC_CENTER, or 65535 - DAC_CENTER
        with dac_invert = 1, within two lines. A word already latched at 0H is sent as latched.
    * - CONTROL written with dac_invert changed
      - DAC_WORD and I are unchanged. The DAC receives DAC_WORD in the new form from the next word
        latched at 0H, within two lines, and a loop that runs on then steers the VCXO the other way.
+   * - OUT_H, OUT_V, CONTROL.standard or CONTROL.fs_lead written while the raster runs
+     - The timing generator and the formatter read these registers as they count, with no copy per
+       line or field. A write governs every line whose EAV the count reaches two words or more
+       after the core applies the write, which is before the next ring frame can start. The line
+       that begins within those two words, and the rest of the line under way, may follow the old
+       value, the new one or a mix, so the word at which a write takes effect is free. After a
+       change of standard the count goes on from the line under way, and restarts at line 1 if
+       that lies beyond the new standard's last line. With run = 1, a change of fs_lead or out_top
+       that moves the request line past the line under way can give that output field two field
+       requests or none.
    * - ring write against a status event on the same bit or counter in the same core cycle
      - The write wins: a counter is cleared and the event is lost, a sticky bit is cleared and the
        setting event is lost.
