@@ -114,5 +114,25 @@ cc9fe88 ended::
 Its check lines stand in runs/08-release-signoff.txt. ``make views`` then built the GDS, LEF, Liberty at three corners, netlist, SPEF at each corner and
 the SDC of the four modes from the layout handed on.
 
+Sign-off's rtl check, which compares the synthesized netlist with the RTL, passed with two notes::
+
+      PASS  rtl          7 of 7 items passed, 576 s
+              note: compared only with scan_en = 0, test_mode = 0
+              note: not a full proof: 328 of 19699 compare points rest on 20000 random cycles (u_core.u_hscale.u_filter_chroma.product[0][10], u_core.u_hscale.u_filter_chroma.product[0][11], u_core.u_hscale.u_filter_chroma.product[0][12] and 325 more)
+
+The check's list of the 328 holds the next states of the product registers of all three filters,
+not of the chroma filter alone: 96 bits each in the luma and chroma filters of the horizontal
+scaler, and 68 each in the Y and C products of the vertical filter. It proved the other 5,211
+registers, the 18 outputs, every register's clock and reset and the 3,090 SRAM inputs, and found
+no difference in 64 random runs of 20,000 cycles. The equiv check proved the final netlist equal
+to the synthesized one at every point, so the gap lies between the RTL and synthesis alone.
+
+``make signoff`` does not run the project's equivalence proof. It ran in CI on commit f32a9bb,
+whose synthesized netlist and placement DEF are those of this build, byte for byte, and passed
+for the synthesized and the placed netlist. It matches registers freely and compares the 18
+outputs and the 3,090 SRAM input pins, so it covers the 328 products only through what reaches
+those pins.
+
 Not met or not run: the SD power ratio; sign-off's 40 s guide for the bench, which takes about
-50 s; dynamic IR drop and the IOVDD and IOVSS rails, which nothing analyses.
+50 s; dynamic IR drop and the IOVDD and IOVSS rails, which nothing analyses; a proof of the 328
+product registers between the synthesized netlist and the RTL, which rest on random simulation.

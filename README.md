@@ -64,9 +64,20 @@ Closed:
   nothing.
 - Review cases of three reviews of the plan and one of the gating rework (Castine-VSC design
   review), each with its test or run; the open ones are listed there with their reasons.
-- Equivalence, crossings, constraints, electrical rules, routing, antennas, the grid, LVS, DRC,
-  coverage and mutants in sign-off; clock gating, SRAM enables, reset, scan shift and capture, BIST
-  with planted faults, output latency and clock trees in the own checks.
+- Crossings, constraints, electrical rules, routing, antennas, the grid, LVS, DRC, coverage and
+  mutants in sign-off; clock gating, SRAM enables, reset, scan shift and capture, BIST with planted
+  faults, output latency and clock trees in the own checks.
+- Equivalence of the netlists with the RTL. Sign-off compares them in functional mode (scan_en and
+  test_mode low). It proves the final netlist equal to the synthesized one at every compare point,
+  and the synthesized netlist equal to the RTL at all but 328 of 19,699 compare points. Those 328
+  it compares in 64 random runs of 20,000 cycles, with no difference. They are the next states of
+  the product registers of the three filters (96 luma, 96 chroma and 136 vertical bits). The
+  project's equivalence proof (`make equiv`) proves that the synthesized netlist in every mode,
+  and the placed netlist in functional mode, can replace the RTL: from any power-up state each acts
+  at the 18 outputs and the 3,090 SRAM input pins as the RTL does from some power-up state. Its
+  registers are matched freely rather than one to one, so it covers the 328 products only through
+  what reaches those pins and gives no verdict on each product register. It passed in CI on commit
+  f32a9bb, whose synthesized netlist and placement are those of release 1.0, byte for byte.
 - Hand-off: power and IR drop for the three workloads, integration notes and `make views`.
 
 Open:
@@ -79,6 +90,8 @@ Open:
   checks); the chip is not signed off only because of the SD power ratio above.
 - The twelve bench runs take about 50 s in Verilator, over sign-off's 40 s guide; bist and
   reset_vin each need a second output field.
+- Sign-off's comparison of the synthesized netlist with the RTL rests on random simulation, not on
+  a proof, for the 328 product registers of the filters (see Closed above).
 - Mutant survivors that the ports cannot show under the specification are listed in the run
   record of release 1.0.
 
@@ -90,9 +103,9 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutants checks, the reference
-model's own tests, synthesis and the flow through placement, the equivalence proofs of the
-synthesized and placed netlists against the RTL, the early sign-off of the placed design, and the
-floorplan and scan check.
+model's own tests, synthesis and the flow through placement, the project's equivalence proofs of
+the synthesized and placed netlists against the RTL (at the outputs and SRAM pins), the early
+sign-off of the placed design, and the floorplan and scan check.
 
 | command | what it builds |
 |---|---|
