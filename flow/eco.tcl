@@ -99,19 +99,37 @@ write_verilog $eco_dir/6_final.v -remove_cells [find_physical_only_masters]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $eco_dir/6_final.spef
-read_spef $eco_dir/6_final.spef
+
+# Sign-off keeps no parasitics on the port nets, which join each pad to its bond pad, so every port is driven or
+# loaded as the constraints give. This extraction puts the bond pad's 1.6 pF on them, which slowed the vin_clk tree
+# by 1.8 ns and made fs_drop and fs_repeat miss by 1.1 ns. Every other net is therefore timed on this extraction
+# and the port nets are left bare, as in sign-off.
+set inner {}
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]] > 0 } {
+    continue
+  }
+  lappend inner [get_nets [$net getName]]
+}
+write_spef -nets $inner $eco_dir/eco_inner.spef
+read_spef $eco_dir/eco_inner.spef
 report_eco_timing after
 
-# The flow's extraction reads the output ports 0.8 ns later than sign-off's, on untouched nets too. The
-# repair is therefore judged once more on sign-off's parasitics, with this extraction for the rerouted nets.
+# This extraction keeps nominal capacitance at both corners, where sign-off scales it (1.12 at the slow one), and
+# it read setup up to 50 ps better than sign-off's. The repair is therefore judged once more on sign-off's
+# parasitics, with this extraction for the rerouted nets alone.
 set rerouted {}
 dict for {name net} $touched {
-  if { [$block findNet $name] ne "NULL" } {
+  set net [$block findNet $name]
+  if { $net ne "NULL" && [llength [$net getBTerms]] == 0 } {
     lappend rerouted [get_nets $name]
   }
 }
-write_spef -nets $rerouted $eco_dir/eco_nets.spef
 read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
-read_spef $eco_dir/eco_nets.spef
+# An empty list makes write_spef write every net.
+if { [llength $rerouted] > 0 } {
+  write_spef -nets $rerouted $eco_dir/eco_nets.spef
+  read_spef $eco_dir/eco_nets.spef
+}
 report_eco_timing "after, sign-off parasitics and rerouted nets"
