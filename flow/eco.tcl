@@ -90,8 +90,8 @@ check_placement
 # OUTPUTS
 write_db $eco_dir/6_final.odb
 write_sdc -no_timestamp $eco_dir/6_final.sdc
-source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
-deleteRoutingObstructions
+# The keep-out's routing blockages stay in the DEF, unlike the flow's finish step, so that the next revision finds
+# them there. The GDS stream does not draw them.
 write_def $eco_dir/6_final.def
 write_verilog $eco_dir/6_final.v -remove_cells [find_physical_only_masters]
 
