@@ -64,6 +64,12 @@ $(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/4_cts.odb ;
 $(addprefix $(FLOW_RESULTS)/,5_2_route.odb 5_3_fillcell.odb): $(FLOW_RESULTS)/5_route.odb ;
 $(addprefix $(FLOW_RESULTS)/,6_final.def 6_final.v 6_final.sdc 6_final.spef 6_final.gds): $(FLOW_RESULTS)/6_final.odb ;
 
+# The finish step removes the routing obstructions before it writes its DEF, and its database keeps them. The DEF
+# handed on is written again from that database, so that it carries the keep-out's routing blockages. The GDS is
+# still streamed from the finish step's own DEF.
+$(BUILD)/flow/6_final.def: $(FLOW_RESULTS)/6_final.odb flow/write_def.tcl
+	ODB_FILE=$< DEF_FILE=$@ $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/write_def.tcl > $@.log 2>&1
+
 # TIMING VIEWS
 # One session for each corner: with several corners loaded, the fast view took the slow clock-to-output.
 # The views are written from the final constraints without the board's driving cells, which name the slow
