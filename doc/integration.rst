@@ -559,9 +559,10 @@ Keep-out
 The core's northeast corner holds a square keep-out for the process monitor and fuse bank of the
 next revision. In release 1.0 it runs from (1,502.40, 2,095.86) to (1,784.16, 2,377.62) um,
 281.76 um on a side (a fifth of the core's width). It has no rows and no cells, and only the
-TopMetal1 and TopMetal2 straps of the grid cross it. The layout flow also holds routing
-blockages on Metal1 to Metal5 over the square, but the final DEF of release 1.0 carries only its
-placement blockage, so a tool that reads that DEF sees no routing blockage there. The four pad
+TopMetal1 and TopMetal2 straps of the grid cross it. The database and DEF of the layout handed
+on (6_final.odb and 6_final.def in the flow folder of the build) hold the square as a placement
+blockage and as routing blockages on Metal1 to Metal5, which the DEF lists under BLOCKAGES and the
+GDS does not draw. The DEF of release 1.0 was written without the routing blockages. The four pad
 sites nearest the corner on each of the north and east edges carry signals (ring_clk,
 ring_frame, ring_din, ring_dout and vout_data[9:6]). The nearest core supply pads are vdd_e0 and
 vss_e0 at y = 1,393 and 1,486 um on the east edge and vdd_n0 and vss_n0 at x = 785 and 869 um on
