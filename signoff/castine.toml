@@ -4,3 +4,9 @@ include = ["signoff/castine.limits.toml", "signoff/castine.common.toml"]
 # within the hour. castine-extra.toml runs them.
 [decks]
 extra_rules = false
+
+# Loss and regain of the input, and the first and last lines of both fields, against the model's cases.
+[[extra_bench]]
+top = "castine_extra_tb"
+files = ["tb/tb_vout_monitor.sv", "tb/tb_spi_dac.sv", "tb/tb_reference.sv", "tests/extra/castine_extra_tb.sv"]
+plusargs = ["+test=loss_regain", "+test=field_edges"]
