@@ -78,6 +78,7 @@ module castine_core
   logic        elastic_clk;
   logic        elastic_clk_en_next;
   logic        elastic_open;                    // elastic root gate passes this cycle's edge
+  logic        flags_clk;
 
   // REGISTER BUS
   logic        bus_valid;
@@ -242,7 +243,16 @@ module castine_core
   // the coefficient write that it may start reaches the scaler; reads leave the gate shut. The
   // input cut reaches the vertical scaler one cycle late for the same reason. Between lines the
   // gate shuts with output pixels still waiting in the horizontal pipeline for their input.
-  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+  // These flags change only around their events, so they share a clock gated by any change.
+  cg_cell u_cg_flags (
+    .clk     (core_clk),
+    .en      (((bus_valid & bus_write) ^ bus_write_seen) | (input_cut ^ input_cut_q) | (input_lost ^ input_lost_q)
+              | (pix_valid ^ pix_valid_q) | (pix_eof ^ pix_eof_q)),
+    .test_en (scan_en),
+    .gclk    (flags_clk)
+  );
+
+  always_ff @(posedge flags_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       bus_write_seen <= 1'b0;
       input_cut_q <= 1'b0;
@@ -303,7 +313,7 @@ module castine_core
     .gclk    (scaler_clk)
   );
 
-  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+  always_ff @(posedge flags_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       pix_valid_q <= 1'b0;
       pix_eof_q <= 1'b0;
@@ -362,7 +372,7 @@ module castine_core
   // each read request, while the scaler runs, while a read or write is in flight, for the cycle
   // after a field start, an input cut or a change of input_lost, and during BIST. The field start
   // and the cut reach its gated side one cycle late.
-  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+  always_ff @(posedge flags_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       input_lost_q <= 1'b1;
     end else begin

@@ -87,6 +87,7 @@ module elastic
   logic [19:0]     pack1;
   logic            pend_valid;                    // packed word waiting for its SRAM cycle
   logic            field_begin_seen;              // field_begin one cycle late, for the gated side
+  logic            fields_clk;
   logic            pend_last;
   logic [1:0]      pend_slot;
   logic [7:0]      pend_word;
@@ -215,7 +216,16 @@ module elastic
   assign repeat_event = fs_field_req & repeat_due & !field_started & !input_lost;
   assign underrun_counted = underrun & field_started & field_open;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The field bookkeeping changes only at a field request, a field start and the read of a new
+  // line, so its clock is gated by them.
+  cg_cell u_cg_fields (
+    .clk     (clk),
+    .en      (fs_field_req | field_begin | field_begin_seen | read_new_line),
+    .test_en (test_en),
+    .gclk    (fields_clk)
+  );
+
+  always_ff @(posedge fields_clk or negedge rst_n) begin
     if (!rst_n) begin
       repeat_due <= 1'b0;
     end else if (fs_field_req) begin
@@ -225,7 +235,7 @@ module elastic
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge fields_clk or negedge rst_n) begin
     if (!rst_n) begin
       field_started <= 1'b1;
       field_requested <= 1'b0;
@@ -245,7 +255,7 @@ module elastic
   end
 
   // The gated side sees the field start one cycle late, when its root gate has opened for it.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge fields_clk or negedge rst_n) begin
     if (!rst_n) begin
       field_begin_seen <= 1'b0;
     end else begin
@@ -401,7 +411,7 @@ module elastic
 
   // FIELD EXPECTATION
   // Requests go on while the input is lost, so the field that ends a loss is judged like any other.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge fields_clk or negedge rst_n) begin
     if (!rst_n) begin
       expect_field <= 1'b0;
     end else if (fs_field_req) begin
@@ -504,6 +514,7 @@ module elastic
   // FRAME STORE REQUESTS
   elastic_request u_request (
     .clk           (clk),
+    .test_en       (test_en),
     .core_rst_n    (core_rst_n),
     .vin_rst_n     (vin_rst_n),
     .vin_clk       (vin_clk),

@@ -1,6 +1,7 @@
 // Frame-store request queue in core_clk and its toggle handshake to the vin_clk outputs.
 module elastic_request (
   input  logic clk,
+  input  logic test_en,
   input  logic core_rst_n,                        // raw pin
   input  logic vin_rst_n,                         // raw pin
   input  logic vin_clk,
@@ -32,6 +33,7 @@ module elastic_request (
   logic       launch;
   logic       field_launch;
   logic       repeat_first;
+  logic       queue_clk;
 
   // CROSSING RESET
   // Either pin resets both sides, and each side leaves reset only when both pins are released.
@@ -55,7 +57,15 @@ module elastic_request (
   assign field_launch = launch & !repeat_first & field_pending;
   assign drop_launch = launch & !repeat_first & !field_pending & drop_pending;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The queue changes only at an event, a launch or a loss, so its clock is gated by them.
+  cg_cell u_cg_queue (
+    .clk     (clk),
+    .en      (field_event | drop_event | repeat_event | launch | (input_lost & (drop_pending | repeat_pending))),
+    .test_en (test_en),
+    .gclk    (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       field_pending <= 1'b0;
       drop_pending <= 1'b0;

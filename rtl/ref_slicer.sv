@@ -47,6 +47,7 @@ module ref_slicer (
   logic        falling;
   logic        rising;
   logic        sample_clk;
+  logic        event_clk;
   logic        wrap_next;
   logic        slice_clk;
 
@@ -110,6 +111,16 @@ module ref_slicer (
 
   assign pll_wake = wrap_next | rising;
 
+  // Apart from the sample and slice stages, the slicer changes only around an edge, a line wrap or
+  // a line start, a few cycles a line, so the rest is clocked only then.
+  cg_cell u_cg_events (
+    .clk     (clk),
+    .en      (line_start | (sample_load & restart_pending) | wrap_next | line_wrap | falling | rising | divide_busy
+              | edge_valid | pulse_seen | field_start),
+    .test_en (test_en),
+    .gclk    (event_clk)
+  );
+
   // SAMPLE INDEX
   // line_start restarts the index so that the sample taken on the clk27 edge launching the 0H
   // word gets index 0. That sample is the second one read after line_start.
@@ -117,7 +128,7 @@ module ref_slicer (
   assign index_quarter = cfg_standard ? 11'd432 : 11'd429;
   assign index_three_quarters = cfg_standard ? 11'd1296 : 11'd1287;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       restart_pending <= 1'b0;
     end else if (line_start) begin
@@ -149,7 +160,7 @@ module ref_slicer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       line_wrap <= 1'b0;
     end else begin
@@ -187,7 +198,7 @@ module ref_slicer (
   assign remainder_shifted = {remainder, 1'b0};
   assign remainder_reduced = remainder_shifted[9:0] - divisor;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       divide_busy <= 1'b0;
       divide_count <= 3'd0;
@@ -218,7 +229,7 @@ module ref_slicer (
 
   // PULSE CLASSES
   // The fraction is ready long before the rising edge, at least 24 samples after the fall.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       edge_valid <= 1'b0;
       edge_time <= 17'd0;
@@ -253,7 +264,7 @@ module ref_slicer (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       wraps_since_fall <= 2'd0;
     end else if (falling) begin
@@ -263,7 +274,7 @@ module ref_slicer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_vertical <= 1'b0;
       field_pending <= 1'b0;

@@ -82,6 +82,7 @@ module refpath (
   spi_master u_spi (
     .clk      (clk),
     .rst_n    (rst_n),
+    .test_en  (test_en),
     .spi_clk  (spi_clk),
     .tick_spi (tick_spi),
     .start    (line_start),

@@ -48,6 +48,7 @@ module ring_node (
   logic        shift_clk;
   logic        hold_clk;
   logic        capture_clk;
+  logic        handshake_clk;
 
   logic        request_sync;
   logic        request_seen;
@@ -214,7 +215,15 @@ module ring_node (
 
   assign start = request_sync ^ request_seen;
 
-  always_ff @(posedge core_clk or negedge link_core_rst_n) begin
+  // The handshake moves for three cycles a command.
+  cg_cell u_cg_handshake (
+    .clk     (core_clk),
+    .en      (start | bus_valid | reply),
+    .test_en (test_en),
+    .gclk    (handshake_clk)
+  );
+
+  always_ff @(posedge handshake_clk or negedge link_core_rst_n) begin
     if (!link_core_rst_n) begin
       request_seen <= 1'b0;
       bus_valid <= 1'b0;

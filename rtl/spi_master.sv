@@ -2,6 +2,7 @@
 module spi_master (
   input  logic        clk,                // core_clk
   input  logic        rst_n,
+  input  logic        test_en,
   input  logic        spi_clk,
   input  logic        tick_spi,
   input  logic        start,
@@ -17,6 +18,7 @@ module spi_master (
   logic [15:0] shift;
   logic        mosi_next;
   logic        cs_n_next;
+  logic        frame_clk;
 
   // BIT SLOTS
   // The next bit is set up in the cycle after tick_spi, one core cycle after a spi_clk rising
@@ -29,7 +31,15 @@ module spi_master (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The frame moves only in a bit slot or at a start.
+  cg_cell u_cg_frame (
+    .clk     (clk),
+    .en      (slot | start),
+    .test_en (test_en),
+    .gclk    (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
     end else if (start) begin
@@ -40,7 +50,7 @@ module spi_master (
   end
 
   // FRAME
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       bit_count <= 4'd0;

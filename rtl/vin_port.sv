@@ -362,14 +362,46 @@ module vin_port (
   // WAKE-UP TOGGLE
   // The core side sleeps until it is told of work: every fourth word, a line end, an end-of-field
   // marker, an overflow or a dropped-word count. Words in between wait in the FIFO, which holds
-  // sixteen, and leave in a burst.
-  logic wake_toggle;
+  // sixteen, and leave in a burst. A word still unannounced after 32 vin_clk edges without a write
+  // also wakes it, so that a stream that stops inside a line leaves no word behind.
+  localparam int QUIET_EDGES = 32;
+
+  logic       wake_write;
+  logic       wake_now;
+  logic       unannounced;
+  logic       quiet_clk;
+  logic [4:0] quiet_count;
+  logic       wake_toggle;
+
+  assign wake_write = fifo_write & (fifo_quarter | push_eol | eof_push);
+  assign wake_now = wake_write | (push & fifo_full) | drop_take_seen | (unannounced & (quiet_count == 5'(QUIET_EDGES - 1)));
 
   always_ff @(posedge vin_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       wake_toggle <= 1'b0;
-    end else if ((fifo_write && (fifo_quarter || push_eol || eof_push)) || (push && fifo_full) || drop_take_seen) begin
-      wake_toggle <= ~wake_toggle;
+      unannounced <= 1'b0;
+    end else begin
+      if (wake_now) begin
+        wake_toggle <= ~wake_toggle;
+      end
+      unannounced <= (unannounced | fifo_write) & ~wake_now;
+    end
+  end
+
+  cg_cell u_cg_quiet (
+    .clk     (vin_clk),
+    .en      (unannounced | fifo_write),
+    .test_en (test_en),
+    .gclk    (quiet_clk)
+  );
+
+  always_ff @(posedge quiet_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      quiet_count <= '0;
+    end else if (fifo_write || wake_now) begin
+      quiet_count <= '0;
+    end else begin
+      quiet_count <= quiet_count + 5'd1;
     end
   end
 
@@ -385,8 +417,9 @@ module vin_port (
 
   assign {word_data, word_sol, word_eol, word_sof, word_field, word_eof} = fifo_word;
 
-  // The stream opens at a field start and closes only after a line end, so lines leave whole.
-  assign word_pass = stream_on | (word_sof & cfg_run);
+  // The stream opens at a field start and closes after a line end, so lines leave whole. A loss of
+  // the input closes it at once, and the rest of a line cut by the loss is counted as dropped.
+  assign word_pass = (stream_on & ~input_lost) | (word_sof & cfg_run);
 
   always_ff @(posedge run_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
@@ -399,7 +432,7 @@ module vin_port (
       if (fifo_valid) begin
         if (word_sof && cfg_run) begin
           stream_on <= 1'b1;
-        end else if (word_eol && (!cfg_run || input_lost)) begin
+        end else if (input_lost || (word_eol && !cfg_run)) begin
           stream_on <= 1'b0;
         end
       end
@@ -428,6 +461,7 @@ module vin_port (
   // complete from its last row. A pulse marks the read side entering reset.
   logic read_open;                               // read side out of reset, seen in core_clk
   logic read_open_seen;
+  logic watch_clk;                               // loss detector and cut flag
 
   sync_2ff #(
     .WIDTH (1)
@@ -438,7 +472,7 @@ module vin_port (
     .q     (read_open)
   );
 
-  always_ff @(posedge clk or negedge core_local_rst_n) begin
+  always_ff @(posedge watch_clk or negedge core_local_rst_n) begin
     if (!core_local_rst_n) begin
       read_open_seen <= 1'b0;
     end else begin
@@ -559,7 +593,17 @@ module vin_port (
   assign field_seen = fifo_valid & word_sof;
 
 
-  always_ff @(posedge clk or negedge core_local_rst_n) begin
+  // The loss detector and the cut flag are clocked while vin_clk is present and when one of them
+  // changes, so they stop in idle.
+  cg_cell u_cg_watch (
+    .clk     (clk),
+    .en      (~clock_missing | (vin_toggle_core ^ vin_toggle_seen) | field_seen | (~input_lost & (clock_missing | field_missing))
+              | (read_open ^ read_open_seen)),
+    .test_en (test_en),
+    .gclk    (watch_clk)
+  );
+
+  always_ff @(posedge watch_clk or negedge core_local_rst_n) begin
     if (!core_local_rst_n) begin
       vin_toggle_seen <= 1'b0;
       clock_timer <= '0;
@@ -592,7 +636,7 @@ module vin_port (
     end
   end
 
-  always_ff @(posedge clk or negedge core_local_rst_n) begin
+  always_ff @(posedge watch_clk or negedge core_local_rst_n) begin
     if (!core_local_rst_n) begin
       input_lost <= 1'b1;
     end else begin

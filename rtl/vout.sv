@@ -79,6 +79,7 @@ module vout (
   vout_timing u_timing (
     .clk               (clk),
     .advance_clk       (advance_clk),
+    .test_en           (test_en),
     .rst_n             (rst_n),
     .tick27            (tick27),
     .cfg_standard      (cfg_standard),
@@ -110,6 +111,7 @@ module vout (
   vout_fetch u_fetch (
     .clk           (clk),
     .format_clk    (format_clk),
+    .test_en       (test_en),
     .rst_n         (rst_n),
     .format_load   (format_load),
     .h_count       (h_count),

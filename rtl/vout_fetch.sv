@@ -3,6 +3,7 @@ module vout_fetch (
   input  logic        clk,
   input  logic        format_clk,         // clk edges that end a format_load cycle
   input  logic        rst_n,
+  input  logic        test_en,
   input  logic        format_load,
   input  logic [10:0] h_count,
   input  logic        line_begin,
@@ -44,12 +45,21 @@ module vout_fetch (
   logic [59:0] word_ahead;
   logic [59:0] word_current;
   logic [19:0] pixel_word;
+  logic        probe_clk;
 
   // LINE PROBE
   // The first read of a line fetches its word 0 and learns whether the line is there. A missed
   // line is replaced by the last picture line shown in the field, so a run of missed lines repeats
-  // one line, and a field whose first lines are missed shows them black.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // one line, and a field whose first lines are missed shows them black. The probe and the read
+  // request are clocked only at a line start, a probe's answer or a change of the request.
+  cg_cell u_cg_probe (
+    .clk     (clk),
+    .en      (line_begin | (probe_wait & rd_valid) | (rd_req_next ^ rd_req)),
+    .test_en (test_en),
+    .gclk    (probe_clk)
+  );
+
+  always_ff @(posedge probe_clk or negedge rst_n) begin
     if (!rst_n) begin
       probe_wait <= 1'b0;
       probe_retried <= 1'b0;
@@ -132,7 +142,7 @@ module vout_fetch (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge probe_clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_req <= 1'b0;
     end else begin

@@ -3,6 +3,7 @@ module vout_timing (
   input  logic        clk,
   input  logic        advance_clk,        // clk edges that end an advance cycle
   input  logic        rst_n,
+  input  logic        test_en,
   input  logic        tick27,
   input  logic        cfg_standard,       // 0 = 525, 1 = 625
   input  logic        cfg_run,
@@ -60,6 +61,9 @@ module vout_timing (
   logic [8:0]  next_picture_index;
   logic        picture_on;
   logic        picture_on_next;
+  logic        line_start_next;
+  logic        stop_ack_next;
+  logic        strobe_clk;
 
   logic        decode_field;
   logic        decode_vblank;
@@ -234,7 +238,19 @@ module vout_timing (
 
   // STROBES
   // line_start is high in the cycle before the tick27 cycle whose clk27 edge launches the 0H word.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The strobes are clocked only when one of them changes.
+  assign line_start_next = format_load && (h_count == hsync_word);
+  assign stop_ack_next = bist_stop_req && !picture_on;
+
+  cg_cell u_cg_strobes (
+    .clk     (clk),
+    .en      ((line_step ^ line_begin) | ((line_step && next_fs_req) ^ fs_field_req) | (line_start_next ^ line_start)
+              | (stop_ack_next ^ bist_stop_ack)),
+    .test_en (test_en),
+    .gclk    (strobe_clk)
+  );
+
+  always_ff @(posedge strobe_clk or negedge rst_n) begin
     if (!rst_n) begin
       line_begin <= 1'b0;
       fs_field_req <= 1'b0;
@@ -243,8 +259,8 @@ module vout_timing (
     end else begin
       line_begin <= line_step;
       fs_field_req <= line_step && next_fs_req;
-      line_start <= format_load && (h_count == hsync_word);
-      bist_stop_ack <= bist_stop_req && !picture_on;
+      line_start <= line_start_next;
+      bist_stop_ack <= stop_ack_next;
     end
   end
 
