@@ -21,6 +21,8 @@ class FieldCase:
         rng = random.Random(seed)
         self.rows = [make_cases.noise_rows(rng, count, pixels) for count in rows]
         self.coef_sets = []
+        self.stop_row = None      # field 0 stops inside this row, which no picture line reads
+        self.reload = None        # coefficient set written after BIST, which the picture shows
 
 
 def last_row(regs, output_field):
@@ -54,9 +56,40 @@ def case_loss_regain(taps):
     return FieldCase("loss_regain", regs, 480, rows, regs.out_top + regs.out_lines + 2, 2102)
 
 
+# Field 0 stops a few words into the row after the last one that its picture reads, with no
+# closing code, so only the idle timeout closes it. Two more rows are made and never sent.
+def case_stream_stop(taps):
+    regs = hd_small(200, 74, 8, 0)
+    stop_row = max(model.vscale_rows_needed(regs, 0, regs.out_lines - 1)) + 1
+    rows = [stop_row + 2, last_row(regs, 1) + 1]
+    case = FieldCase("stream_stop", regs, 200, rows, regs.out_top + regs.out_lines + 2, 2103)
+    case.stop_row = stop_row
+    return case
+
+
+# Short lines, so that a word every sixth vin_clk edge with some long gaps fits the slot.
+def case_sparse_words(taps):
+    regs = hd_small(160, 60, 8, 0)
+    rows = [last_row(regs, f) + 1 for f in (0, 1)]
+    return FieldCase("sparse_words", regs, 160, rows, regs.out_top + regs.out_lines + 2, 2104)
+
+
+# The setup leaves run at 0. After BIST every bank is reloaded with a second set, cut off for other
+# ratios, and the picture after the regain is that set's.
+def case_shut_sections(taps):
+    regs = hd_small(200, 74, 8, 0)
+    rows = [last_row(regs, f) + 1 for f in (0, 1)]
+    case = FieldCase("shut_sections", regs, 200, rows, regs.out_top + regs.out_lines + 2, 2105)
+    case.reload = make_cases.coef_set(regs, taps, h_ratio=1.5, v_ratio=1.3)
+    return case
+
+
 CASES = {
     "field_edges": case_field_edges,
     "loss_regain": case_loss_regain,
+    "stream_stop": case_stream_stop,
+    "sparse_words": case_sparse_words,
+    "shut_sections": case_shut_sections,
 }
 
 
@@ -84,37 +117,93 @@ def write_hex(path, values, digits):
             handle.write(f"{value:0{digits}x}\n")
 
 
+def coef_writes(words):
+    writes = []
+    for bank, bank_words in words.items():
+        for phase, word in enumerate(bank_words):
+            writes += [
+                (model.REG_COEF_ADDR, phase | (bank << 8)),
+                (model.REG_COEF_DATA0, word & 0xFFFFFFFF),
+                (model.REG_COEF_DATA1, word >> 32),
+                (model.REG_COEF_WRITE, 1),
+            ]
+    return writes
+
+
+def write_pairs(path, writes):
+    with open(path, "w") as handle:
+        handle.write(BANNER + "\n")
+        for address, data in writes:
+            handle.write(f"{address:02x} {data:08x}\n")
+
+
+def sent_field(case, output_field, input_field):
+    # The rows that field 0 completes before its stop, and the words up to the stop
+    rows = case.rows[output_field]
+    if output_field or case.stop_row is None:
+        return rows, model.input_field_words(model.HD1080I, input_field, rows)
+    kept = rows[:case.stop_row]
+    words = model.input_field_words(model.HD1080I, input_field, rows[:case.stop_row + 1])
+    return kept, words[:-8]
+
+
 def build(case, taps, directory, check_ends):
     regs = case.regs
     regs.check()
-    faults = model.programming_faults(regs, tuple(len(rows) for rows in case.rows), case.pixels)
+    complete = [len(rows) for rows in case.rows]
+    if case.stop_row is not None:
+        complete[0] = case.stop_row
+    faults = model.programming_faults(regs, tuple(complete), case.pixels)
     if faults:
         raise AssertionError(f"{case.name}: " + "; ".join(faults))
     case.coef_sets = [make_cases.coef_set(regs, taps)]
-    coef_y, coef_c, coef_v = make_cases.tables(make_cases.final_words(case.coef_sets), taps)
+    shown = case.coef_sets + ([case.reload] if case.reload else [])
+    coef_y, coef_c, coef_v = make_cases.tables(make_cases.final_words(shown), taps)
+    first_tables = make_cases.tables(make_cases.final_words(case.coef_sets), taps)
 
     os.makedirs(directory, exist_ok=True)
     counts = []
     for output_field in (0, 1):
         input_field = output_field ^ regs.field_invert
-        words = model.input_field_words(model.HD1080I, input_field, case.rows[output_field])
+        rows, words = sent_field(case, output_field, input_field)
         fields = model.group_fields(model.decode_input(words))
-        if len(fields) != 1 or fields[0].rows != case.rows[output_field] or fields[0].field != input_field:
+        stopped = int(output_field == 0 and case.stop_row is not None)
+        if len(fields) != 1 or fields[0].rows[:len(rows)] != rows or len(fields[0].rows) != len(rows) + stopped \
+                or fields[0].field != input_field:
             raise AssertionError(f"{case.name}: input stream does not decode to its picture")
         if check_ends:
             check_edges(case, taps, output_field)
-        filled, lines = model.expected_window(fields[0], regs, coef_y, coef_c, coef_v, taps, case.window_lines)
+        field = model.InputField(field=input_field, rows=rows)
+        filled, lines = model.expected_window(field, regs, coef_y, coef_c, coef_v, taps, case.window_lines)
         if filled != output_field:
             raise AssertionError(f"{case.name}: input field {input_field} fills output field {filled}")
+
+        # The stopped row and the rows after it must not change the picture
+        if output_field == 0 and case.stop_row is not None:
+            for more in (case.stop_row + 1, len(case.rows[0])):
+                longer = model.InputField(field=input_field, rows=case.rows[0][:more])
+                if model.expected_window(longer, regs, coef_y, coef_c, coef_v, taps, case.window_lines)[1] != lines:
+                    raise AssertionError(f"{case.name}: the picture of field 0 reads the stopped row")
+        if case.reload:
+            old = model.expected_window(field, regs, *first_tables, taps, case.window_lines)[1]
+            picture = range(regs.out_top, regs.out_top + regs.out_lines)
+            if any(old[w] == lines[w] for w in picture):
+                raise AssertionError(f"{case.name}: a picture line is the same with both coefficient sets")
         write_hex(os.path.join(directory, f"input{output_field}.hex"), [(slot << 20) | data for slot, data in words], 6)
         write_hex(os.path.join(directory, f"expect{output_field}.hex"), [w for line in lines for w in line], 3)
         counts.append(len(words))
 
     writes = make_cases.setup_writes(case)
-    with open(os.path.join(directory, "setup.hex"), "w") as handle:
-        handle.write(BANNER + "\n")
-        for address, data in writes:
-            handle.write(f"{address:02x} {data:08x}\n")
+    extra = []
+    if case.reload:
+        # run stays 0, and the bench writes CONTROL from params once vin_clk runs again
+        writes[-1] = (model.REG_CONTROL, regs.control(run=0))
+        reload = coef_writes(case.reload) + [(model.REG_STATUS_CLEAR, 1 << 4)]
+        write_pairs(os.path.join(directory, "reload.hex"), reload)
+        extra = [4 * model.PHASES, regs.control(run=1)]
+    elif case.stop_row is not None:
+        extra = [case.stop_row]
+    write_pairs(os.path.join(directory, "setup.hex"), writes)
     params = [
         make_cases.PACE_1080I_525,
         case.window_lines,
@@ -122,9 +211,9 @@ def build(case, taps, directory, check_ends):
         counts[0],
         counts[1],
         regs.field_invert,
-        len(case.rows[0]),
-        len(case.rows[1]),
-    ]
+        complete[0],
+        complete[1],
+    ] + extra
     write_hex(os.path.join(directory, "params.hex"), params, 1)
     return counts, len(writes)
 

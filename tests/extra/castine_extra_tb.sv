@@ -13,8 +13,15 @@ module castine_extra_tb;
   localparam logic [7:0] REG_ELASTIC_UNDERRUN = 8'h16;
   localparam logic [7:0] REG_DROP_REQUESTS = 8'h17;
   localparam logic [7:0] REG_REPEAT_REQUESTS = 8'h18;
+  localparam logic [7:0] REG_BIST_CONTROL = 8'h28;
+  localparam logic [7:0] REG_BIST_RESULT = 8'h29;
 
   localparam int INPUT_LOST = 0;
+  localparam int COEF_INVALID = 4;
+  localparam int BIST_BUSY = 5;
+  localparam int BIST_DONE = 6;
+  localparam int BIST_FAIL = 7;
+  localparam int COEF_BUSY = 8;
   localparam int PICTURE_RUNNING = 10;
 
   localparam logic [1:0] OP_NONE = 2'b00;
@@ -223,6 +230,7 @@ module castine_extra_tb;
   string       case_name = "";
   logic [31:0] params [0:15];
   logic [31:0] setup_words [0:2 * MAX_SETUP_WRITES - 1];
+  logic [31:0] reload_words [0:2 * MAX_SETUP_WRITES - 1];
   logic [20:0] input_words [0:2 * MAX_FIELD_WORDS - 1];
   logic        pixel_word [0:2 * MAX_FIELD_WORDS - 1];
   logic [9:0]  expect_words [0:2 * MAX_EXPECT_LINES * 1440 - 1];
@@ -441,6 +449,10 @@ module castine_extra_tb;
   int     pause_word = -1;
   logic   pause_reached = 0;
   logic   pause_hold = 0;
+  int     stop_word [0:1] = '{-1, -1};
+  int     word_gap = 0;
+  int     long_gap_every = 0;
+  int     long_gap = 0;
 
   task automatic present(input logic [19:0] word, input logic pixel);
     @(negedge vin_clk);
@@ -466,6 +478,8 @@ module castine_extra_tb;
     repeat (64) @(posedge vin_clk);
     start = vin_cycles;
     for (int i = 0; i < input_count[f]; i++) begin
+      if (i == stop_word[f])
+        break;
       if (f == pause_field && i == pause_word) begin
         repeat (16) drive_idle();
         pause_reached = 1;
@@ -474,6 +488,8 @@ module castine_extra_tb;
       end
       if (input_words[base + i][20]) begin
         target = start + longint'(store_slot) * pacing();
+        if (word_gap > 0 && vin_cycles > target)
+          fail($sformatf("slot %0d of field %0d starts %0d vin_clk cycles late", store_slot, f, vin_cycles - target));
         drive_idle();
         while (vin_cycles + 24 < target)
           @(posedge poll_tick);
@@ -482,6 +498,12 @@ module castine_extra_tb;
         store_slot++;
       end
       present(input_words[base + i][19:0], pixel_word[base + i]);
+
+      // Sparse words
+      if (long_gap_every > 0 && i % long_gap_every == long_gap_every - 1)
+        repeat (long_gap) drive_idle();
+      else
+        repeat (word_gap) drive_idle();
     end
     drive_idle();
     store_busy = 0;
@@ -513,6 +535,8 @@ module castine_extra_tb;
   int      blanked = 0;
   int      cut_lines = 0;
   int      first_blanked = -1;
+  logic    picture_on = 1;
+  int      off_lines = 0;
 
   function automatic logic [9:0] black_word(input int k);
     return (k % 2 == 0) ? 10'h200 : 10'h040;
@@ -576,7 +600,11 @@ module castine_extra_tb;
     window_seen[f]++;
     first_word = u_vout.line_eav_time + real'(u_vout.words_per_line() - 1443) * WORD_NS;
 
-    if (w >= window_lines) begin
+    if (!picture_on) begin
+      off_lines++;
+      if (!black)
+        fail($sformatf("field %0d window line %0d (line %0d) carries picture while none is due", f, w, line));
+    end else if (w >= window_lines) begin
       black_checked[f]++;
       if (!black)
         fail($sformatf("field %0d window line %0d (line %0d) below the compared lines is not black", f, w, line));
@@ -720,7 +748,9 @@ module castine_extra_tb;
     while (store_busy)
       @(posedge poll_tick);
     expect_status(INPUT_LOST, 1, "loss_regain after the rest of the interrupted field");
-    expect_counter(REG_INPUT_DROPPED, int'(pixels_sent - restart_pixels), "loss_regain pixels after the restart");
+    // The last pixel sent before the stop waits in the input port for the word after it, so it
+    // reaches the core after the loss and is counted with the rest of the cut line.
+    expect_counter(REG_INPUT_DROPPED, int'(pixels_sent - restart_pixels) + 1, "loss_regain pixels after the restart");
     ring_read(REG_ELASTIC_UNDERRUN, underrun);
     note($sformatf("loss_regain: %0d pixels after the restart, ELASTIC_UNDERRUN %0d in the field of the loss",
                    pixels_sent - restart_pixels, underrun[15:0]));
@@ -755,6 +785,191 @@ module castine_extra_tb;
     expect_counter(REG_ELASTIC_UNDERRUN, 0, "loss_regain field 1");
   endtask
 
+  // STREAM STOPPED INSIDE A ROW
+  // The field for output field 0 stops a few pixels into the row after the last one that its
+  // picture reads, with vin_clk running and no closing code, so the idle timeout closes it. The
+  // pixels of the cut row wait in the input port, the last until the next field's first word, and
+  // none of them may reach field 1's picture or a counter.
+  task automatic run_stream_stop(input int words);
+    int stop_row;
+    load_case("stream_stop");
+    stop_row = int'(params[8]);
+    stop_word[0] = slot_start(0, stop_row + 1) + 8 + words;
+    start_up();
+    wait_compared(0, 300);
+    while (store_busy)
+      @(posedge poll_tick);
+    note($sformatf("stream stopped %0d pixels into row %0d", words, stop_row));
+
+    // Idle close
+    wait_ns(200.0);
+    expect_counter(REG_LINE_OVERRUN, 0, "stream_stop before the idle close");
+    wait_ns(100000.0);
+    expect_status(INPUT_LOST, 0, "stream_stop after the idle close");
+    expect_counter(REG_INPUT_DROPPED, 0, "stream_stop after the idle close");
+    expect_counter(REG_LINE_OVERRUN, 0, "stream_stop after the idle close");
+    expect_counter(REG_ELASTIC_UNDERRUN, 0, "stream_stop after the idle close");
+
+    // Next field
+    wait_compared(1, 300);
+    wait_lines(2);
+    if (window_seen[0] != 243 || black_checked[0] != 243 - window_lines)
+      fail($sformatf("stream_stop: %0d window lines of field 0 seen, %0d checked black", window_seen[0], black_checked[0]));
+    note($sformatf("stream_stop: %0d and %0d window lines compared", compared[0], compared[1]));
+    expect_status(INPUT_LOST, 0, "stream_stop field 1");
+    expect_status(PICTURE_RUNNING, 1, "stream_stop field 1");
+    check_requests(2);
+    check_no_loss("stream_stop");
+    expect_counter(REG_INPUT_DROPPED, 0, "stream_stop");
+    expect_counter(REG_ELASTIC_UNDERRUN, 0, "stream_stop");
+  endtask
+
+  // SPARSE WORDS
+  // Every word comes on one vin_clk edge in six, and every eleventh is followed by 37 edges
+  // without a word, so that the input port's core side is woken by the fourth word, by a line end
+  // and by the timeout after one to three words.
+  task automatic run_sparse_words();
+    load_case("sparse_words");
+    word_gap = 5;
+    long_gap_every = 11;
+    long_gap = 37;
+    start_up();
+    wait_compared(0, 300);
+    expect_status(INPUT_LOST, 0, "sparse_words field 0");
+    expect_status(PICTURE_RUNNING, 1, "sparse_words field 0");
+    wait_compared(1, 300);
+    wait_lines(2);
+    note($sformatf("sparse_words: %0d and %0d window lines compared", compared[0], compared[1]));
+    check_requests(2);
+    check_no_loss("sparse_words");
+    expect_counter(REG_INPUT_DROPPED, 0, "sparse_words");
+    expect_counter(REG_ELASTIC_UNDERRUN, 0, "sparse_words");
+  endtask
+
+  // SECTIONS SHUT WITH THE INPUT STOPPED
+  // The setup leaves run at 0. A line of STRAY_PIXELS pixels is sent, which the closed stream
+  // counts as dropped, and vin_clk stops. With every gated section asleep a coefficient bank is
+  // written, the counters are read and cleared, BIST runs and every bank is reloaded with the
+  // case's second set. vin_clk then runs, run is set, and the field of the first request shows the
+  // second set's picture.
+  localparam int STRAY_PIXELS = 37;
+
+  function automatic logic [19:0] trs_word(input int k, input logic f, input logic v, input logic h);
+    logic [9:0] code;
+    code = (k == 0) ? 10'h3FF : (k < 3) ? 10'h000 : {1'b1, f, v, h, v ^ h, f ^ h, f ^ v, f ^ v ^ h, 2'b00};
+    return {code, code};
+  endfunction
+
+  task automatic send_stray_line(input int pixels);
+    for (int k = 0; k < 4; k++)
+      present(trs_word(k, 0, 0, 1), 0);
+    for (int k = 0; k < 4; k++)
+      present(trs_word(k, 0, 0, 0), 0);
+    for (int i = 0; i < pixels; i++)
+      present({10'(16 + $urandom_range(900)), 10'(16 + $urandom_range(900))}, 1);
+    for (int k = 0; k < 4; k++)
+      present(trs_word(k, 0, 0, 1), 0);
+    drive_idle();
+  endtask
+
+  task automatic wait_bist();
+    logic [31:0] status;
+    for (int poll = 0; poll < 400; poll++) begin
+      wait_ns(10000.0);
+      ring_read(REG_STATUS, status);
+      if (status[BIST_DONE])
+        return;
+    end
+    fail("shut_sections: BIST not done within 4 ms");
+  endtask
+
+  task automatic run_shut_sections();
+    logic [31:0] status;
+    int          reload_count;
+    int          bank_writes;
+    int          first_field;
+    int          target;
+    load_case("shut_sections");
+    foreach (reload_words[i])
+      reload_words[i] = 32'hFFFF_FFFF;
+    $readmemh("tests/cases/shut_sections/reload.hex", reload_words);
+    reload_count = 0;
+    while (reload_count < MAX_SETUP_WRITES && reload_words[2 * reload_count] <= 32'hFF)
+      reload_count++;
+    bank_writes = int'(params[8]);
+    if (reload_count <= bank_writes || params[9] == 32'hFFFF_FFFF)
+      fail("case shut_sections has no reload");
+    picture_on = 0;
+    start_up();
+
+    // Stray line, then stop
+    send_stray_line(STRAY_PIXELS);
+    wait_ns(2000.0);
+    vin_running = 0;
+    while (vin_clk)
+      @(posedge core_clk);
+    wait_ns(3000.0);
+    expect_status(INPUT_LOST, 1, "shut_sections with vin_clk stopped");
+
+    // One bank
+    for (int i = 0; i < bank_writes; i++)
+      ring_write(reload_words[2 * i][7:0], reload_words[2 * i + 1]);
+    expect_status(COEF_BUSY, 0, "shut_sections after a bank written with the input stopped");
+
+    // Counters
+    expect_counter(REG_INPUT_DROPPED, STRAY_PIXELS, "shut_sections stray pixels with run at 0");
+    ring_write(REG_INPUT_DROPPED, 0);
+    expect_counter(REG_INPUT_DROPPED, 0, "shut_sections after clearing INPUT_DROPPED");
+    check_no_loss("shut_sections with vin_clk stopped");
+    expect_counter(REG_ELASTIC_UNDERRUN, 0, "shut_sections with vin_clk stopped");
+    ring_write(REG_FIFO_OVERFLOW, 0);
+    ring_write(REG_ELASTIC_UNDERRUN, 0);
+
+    // BIST
+    ring_write(REG_BIST_CONTROL, 1);
+    expect_status(BIST_BUSY, 1, "shut_sections after the BIST start");
+    wait_bist();
+    ring_read(REG_STATUS, status);
+    if (status[BIST_BUSY] || status[BIST_FAIL] || !status[COEF_INVALID])
+      fail($sformatf("shut_sections: STATUS %08h after BIST, expected bist_busy 0, bist_fail 0, coef_invalid 1", status));
+    expect_counter(REG_BIST_RESULT, 0, "shut_sections BIST_RESULT");
+    note($sformatf("shut_sections: BIST done, STATUS %08h", status));
+
+    // Reload
+    for (int i = 0; i < reload_count; i++)
+      ring_write(reload_words[2 * i][7:0], reload_words[2 * i + 1]);
+    ring_read(REG_STATUS, status);
+    if (status[COEF_INVALID] || status[COEF_BUSY] || status[PICTURE_RUNNING])
+      fail($sformatf("shut_sections: STATUS %08h after the reload, expected coef_invalid, coef_busy and picture_running 0", status));
+
+    // Restart
+    vin_running = 1;
+    wait_ns(2000.0);
+    ring_write(REG_CONTROL, params[9]);
+    target = u_vout.eav_total + 600;
+    while (field_requests == 0 && u_vout.eav_total < target)
+      @(posedge poll_tick);
+    picture_on = 1;
+    first_field = request_field;
+    note($sformatf("shut_sections: first field request for field %0d, %0d lines checked black before it", first_field,
+                   off_lines));
+    if (off_lines < 243)
+      fail($sformatf("shut_sections: only %0d window lines checked black with the input stopped", off_lines));
+    wait_compared(first_field, 300);
+    wait_lines(2);
+    note($sformatf("shut_sections: %0d window lines of field %0d compared", compared[first_field], first_field));
+    ring_read(REG_STATUS, status);
+    if (status[INPUT_LOST] || !status[PICTURE_RUNNING] || status[COEF_INVALID] || status[BIST_FAIL] || !status[BIST_DONE])
+      fail($sformatf("shut_sections: STATUS %08h after the regain", status));
+    expect_counter(REG_BIST_RESULT, 0, "shut_sections BIST_RESULT after the regain");
+    if (field_requests != 1 || drop_pulses != 0 || repeat_pulses != 0)
+      fail($sformatf("shut_sections: %0d field requests, %0d drop and %0d repeat pulses, expected 1, 0 and 0",
+                     field_requests, drop_pulses, repeat_pulses));
+    check_no_loss("shut_sections after the regain");
+    expect_counter(REG_INPUT_DROPPED, 0, "shut_sections after the regain");
+    expect_counter(REG_ELASTIC_UNDERRUN, 0, "shut_sections after the regain");
+  endtask
+
   // END OF RUN
   task automatic finish_run();
     int total;
@@ -784,6 +999,10 @@ module castine_extra_tb;
     case (test_name)
       "field_edges": run_field_edges();
       "loss_regain": run_loss_regain();
+      "stream_stop_1": run_stream_stop(1);
+      "stream_stop_3": run_stream_stop(3);
+      "sparse_words": run_sparse_words();
+      "shut_sections": run_shut_sections();
       default:       fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
