@@ -11,12 +11,15 @@ and the plan was fixed before the RTL. A third review worked the changed archite
 field-request protocol, the end-of-field marker, the root gates, the scan resets, the off-centre
 column, dac_invert and the capture mode) from the requirements and the specification alone, and
 its cases are numbered R3. A fourth review worked the reworked clock gating the same way, and its
-cases are numbered G. The fixes are part of the Castine-VSC design plan and the Castine-VSC
+cases are numbered G. A fifth review worked the gating and clock structure of release 1.1 (the
+input section woken by its write side, the vin_clk gate, the phase gates and the moved core_clk
+pad) from the requirements and the plan alone, and its cases are numbered P. The fixes are part of the Castine-VSC design plan and the Castine-VSC
 interface specification.
 
-Covering tests are runs of the top-level testbench, named by their ``+test=`` argument. A case is
-open until its test or run exists and passes. The status is that of the bench on the RTL and of
-release 1.0, as the run records give them.
+Covering tests are runs of the top-level testbench, named by their ``+test=`` argument, and of
+the extra bench beside it, named the same way. A case is open until its test or run exists and
+passes. The status is that of the benches on the RTL and of the latest release, as the run records
+give them.
 
 .. list-table::
    :header-rows: 1
@@ -52,9 +55,9 @@ release 1.0, as the run records give them.
      - Timing codes are decoded at the input and line start, line end, field start and F travel
        with each pixel. Lines are flushed with edge repeat, each field loads its own starting row,
        and edge rows are repeated.
-     - workload and rate (both fields, last pixel of each line, first and last line of each
-       field)
-     - partly open: last pixels compared in every run; the first and last line of each field only in the model's cases, which the bench does not run
+     - workload and rate (both fields, last pixel of each line); extra bench field_edges (first
+       and last line of each field)
+     - closed: field_edges compares the first and last picture lines of both fields with the model
    * - DR-4
      - medium
      - At a step of 8/3, Cb1 and Cr1 belong at phase 43 but got phases 21 and 0, so colour edges
@@ -93,8 +96,9 @@ release 1.0, as the run records give them.
      - A core-side detector (1 us without a vin_clk edge, or 50 ms without a field start) blanks
        the output, freezes the elastic buffer and clears pending requests on both sides. The
        picture returns at a field start.
-     - idle (loss and regain)
-     - partly open: idle passes; no run loses and regains the input
+     - idle; extra bench loss_regain
+     - closed: idle passes, and loss_regain stops vin_clk mid-field and regains the input at a
+       field start, with the picture, the requests and the counters as specified
    * - DR-9
      - high
      - At 2.67:1 coef_y is read every 4.9 cycles, so a change of A_BIST_EN at a random cycle met an
@@ -397,6 +401,76 @@ release 1.0, as the run records give them.
      - The wrappers hold A_MEN, A_BIST_EN and A_BIST_MEN low in test_mode.
      - illegal_step (shift mode), scan capture check
      - closed: both pass
+   * - P-1
+     - medium
+     - A word written after the input section's last gated edge that is neither a fourth word nor a
+       line end waits for the next wake-up. If the stream then stops inside a row with vin_clk
+       running, the idle fallback closes the field without it and it leaks into the next field.
+     - The write side also wakes the core side 32 vin_clk edges after a word that no wake-up has
+       announced.
+     - extra bench: stream_stop, sparse_words
+     - closed: stream_stop_1, stream_stop_3 and sparse_words pass
+   * - P-2
+     - medium
+     - The plan gave the stop and loss terms of the input gate no four-cycle hold, so one gated edge
+       loaded only the first synchronizer stage and the word reached the scaler after the cut.
+     - Every wake-up term loads the four-cycle hold, and the loss term is the rising edge of the
+       loss. The 135-cycle loss threshold exceeds the 8-cycle stop term, the 7-cycle wake-up path
+       and the 16-word drain.
+     - extra bench: loss_regain; power script (idle)
+     - closed: loss_regain passes; idle in the release record
+   * - P-3
+     - medium
+     - A reset passed to the other side of a crossing asserts asynchronously into core_clk logic that
+       it does not clear, so a ring write or a pixel caught at the assertion edge can be half
+       applied. This predates release 1.1.
+     - None in release 1.1. Synchronous assertion on the core_clk side is the fix for the next
+       revision. A simulation with delays that sweeps each reset across a write is not run.
+     - none
+     - open (listed in the README)
+   * - P-4
+     - low
+     - FIFO at one word per core cycle during the input gate's wake-up.
+     - Holds: at most 7 core cycles from the toggle to the first read, so the write side sees at most
+       13 of 16 entries (10 at the HD rate). The bound is stated in the plan.
+     - rate (no overflow, one pixel per cycle)
+     - closed: rate passes with no overflow
+   * - P-5
+     - low
+     - A cut-line count on the write side that is not followed by a wake-up stays unread.
+     - Holds: the cut-line count joins the dropped-word count at the first timing code, and that
+       transfer toggles the wake-up flag.
+     - extra bench: shut_sections (counter reads and clears with the input stopped)
+     - closed: shut_sections passes
+   * - P-6
+     - low
+     - Scan shift and capture through every new gate, and capture hold at the sample gate.
+     - Every new gate takes scan_en as its test enable and its enable register is a scan flop.
+     - scan shift and capture checks; sign-off slack in shift and capture at the fast corner
+     - see the release record
+   * - P-7
+     - low
+     - Enable paths of the new root gates at the slow corner and hold at the fast corner; the vin_clk
+       gate's enable register samples a pad input, and its delay adds to the fs_drop and fs_repeat
+       budget.
+     - The vin_clk gate sits at the root beside the vin_valid pad; the budgets are signed off.
+     - sign-off slack in every mode and corner
+     - see the release record
+   * - P-8
+     - low
+     - Budget terms did not follow from their stated basis (vin_clk gate, pad move, phase gates).
+     - Terms restated in the plan's budget; the result is measured on the final layout.
+     - power script on the final netlist
+     - see the release record
+   * - P-9
+     - low
+     - The plan named the wrong pad site for core_clk, left the frame-store request flops out of the
+       list of vin_clk flops on every edge, and did not state that timing codes must carry
+       vin_valid.
+     - Plan corrected. The request path runs on every vin_clk edge, and timing codes were always
+       decoded from valid words alone.
+     - fields and workload (requests between fields with vin_valid low)
+     - closed: plan corrected; fields and workload pass
 
 The first review also checked and found sound: the pad counts per side with five VDD and five VSS,
 the pad ring against the die, the core of about 2.65 mm2 with 311 um strips, the keep-out clear of

@@ -990,6 +990,10 @@ Input loss and regain
   and drop and repeat requests not yet on the pins are cleared on both sides. A pulse already on
   the pins completes, and no request raised before or during the loss is sent later.
 * Field requests go on with every output field while vin_clk runs.
+* Active words that reach the core while the input is lost are counted in INPUT_DROPPED. These are
+  the rest of a line cut by the loss and every active word up to the field start that regains the
+  input. The last pixel presented before vin_clk stops is among them, because it waits in the input
+  port for the word after it.
 * The input is regained at the first field start with vin_clk running, which clears input_lost.
   If a field request is outstanding, that field is shown when its parity matches the output field
   it fills, and otherwise it is discarded with a drop. With no request outstanding it is discarded

@@ -320,15 +320,26 @@ SD line.
   when disabled.
 * The input section's core side sleeps between bursts of words. The write side toggles a wake-up
   flag on every fourth word written, on a line end, an end-of-field marker, an overflow and a
-  dropped-word count. The flag crosses on two flops of the free-running clock, and each wake-up
-  holds the section open for four cycles, enough for the write pointer to cross. The section also
-  wakes eight cycles after the last vin_clk edge and at the loss of the input, so no word waits in
-  the FIFO through a loss. The field timer counts ticks of the 27 MHz phase on a gate of its own.
+  dropped-word count, and 32 vin_clk edges after a word that no wake-up has announced, so a stream
+  that stops inside a line leaves no word behind. The flag crosses on two flops of the
+  free-running clock, and each wake-up holds the section open for four cycles, enough for the
+  write pointer to cross. The section also wakes, with the same four-cycle hold, eight cycles
+  after the last vin_clk edge and at the rising edge of the loss, so no word waits in the FIFO
+  through a loss (the 135-cycle loss threshold is longer than the 8 cycles, the 7-cycle wake-up
+  path and the 16-word drain). From the toggle to the first read takes at most 7 core cycles, so
+  at one word per core cycle the write side sees at most 13 of the 16 entries full. The field
+  timer counts ticks of the 27 MHz phase on a gate of its own.
+* The stream closes at once when the input is lost, and the rest of a line cut by the loss is
+  counted as dropped, as for a line cut by a reset.
 * On vin_clk, the capture flops, the read pointer's synchronizer (for the full flag), the write
-  side's reset synchronizers and the activity and wake-up toggles run on every edge. The decoder,
+  side's reset synchronizers, the activity and wake-up toggles and the frame-store request path
+  (its synchronizer and the fs_drop and fs_repeat flops) run on every edge. The decoder,
   the end-of-line lookahead, the FIFO's write side and the overflow and cut-line counts sit behind a
   root gate whose enable register samples vin_valid beside the capture flop, so they see only the
-  edges that take a captured word. The dropped-word count has a gate of its own.
+  edges that take a captured word. Timing codes are decoded only from words with vin_valid high,
+  as before. The enable register sits at the vin_clk root in the southwest, beside the vin_valid
+  pad and the capture flops, and the gate's delay adds to the vin_clk latency that the fs_drop and
+  fs_repeat output budget pays. The dropped-word count has a gate of its own.
 * Registers that hold a constant while a function is disabled are written only when they differ,
   so the PLL's integrator, DAC word and lock counters stay gated with the loop off.
 * Each is a ``root_gate``, which holds the gate and the register that drives its enable. The gate
@@ -460,7 +471,7 @@ east strip, about 2 mm of tree from the core_clk pad, and 89 of the gates belong
 reference path, whose registers load once a word or a sample.
 
 The two ratios must be budgeted together. A saving that lowers full load F without lowering idle
-I raises I/F, so with I = 2.42 mW the 0.1 % of margin allowed F to fall by only 0.02 mW. Release
+I raises I/F, so with I = 2.42 mW the 0.1 % of margin allowed F to fall by only 0.16 mW. Release
 1.1 therefore takes most of its saving from terms that idle shares, and its budget aims a tenth
 inside each limit: SD at most 36 % and idle at most 13.5 %, so that a different window or corner
 does not flip the result.
@@ -483,9 +494,10 @@ does not flip the result.
      - -0.84
      - +0.01
    * - vin_clk gate behind the capture stage: 42 sinks left ungated of 163, the rest at the sixth
-       of SD cycles that carry a word (1.05 mW at SD, 0.7 of it in the gated part)
-     - 0.00
-     - -0.65
+       of SD cycles that carry a word (1.05 mW at SD times 0.7 in the gated part times 5/6; at full
+       load words come on nine edges in ten)
+     - -0.08
+     - -0.61
      - 0.00
    * - PLL registers held while the loop is disabled (integrator 0.157 and DAC word 0.087 mW in
        the full-load and SD runs, which run without a reference)
@@ -497,27 +509,30 @@ does not flip the result.
      - -0.35
      - -0.35
      - -0.35
-   * - core_clk pad 342 um east, beside the keep-out and above the east strip (a third of the
-       trunk's run)
-     - -0.20
-     - -0.20
-     - -0.20
+   * - core_clk pad 342 um east, next to the east strip (a sixth of the trunk's run of about
+       2 mm, less what the branch to the west strip gains)
+     - -0.10
+     - -0.10
+     - -0.10
    * - budget
-     - 15.37
-     - 5.41 (35.2 %)
-     - 1.88 (12.2 %)
+     - 15.39
+     - 5.55 (36.1 %)
+     - 1.98 (12.9 %)
 
-The margins on paper are 4.8 % of F at SD and 2.8 % of F in idle. The SD figure is the tighter
-one: it rests on the input section's duty, which follows the frame store's burst of each SD line
-at the full vin_clk rate (a sixth of vin_clk cycles, 16 % of core cycles), and on the vin_clk gate.
-Every term that idle shares lowers both ratios, so the idle margin does not shrink as SD is won.
+The margins on paper are 3.9 % of F at SD and 2.1 % of F in idle. The SD figure is the tighter
+one, a tenth short of the 36 % aim: it rests on the input section's duty, which follows the frame
+store's burst of each SD line at the full vin_clk rate (a sixth of vin_clk cycles, 16 % of core
+cycles), and on the vin_clk gate. The phase-gate term is taken at half of what 90 sinks at
+10 uW, saved four cycles in five, would give (0.72 mW), since the tree builder will not free every
+sink from the trunk. Terms that idle shares lower both ratios, but the PLL and input terms lower
+full load alone and raise idle's ratio by about 0.3 %.
 The measured result of release 1.1 is given under Layout results.
 
 Trees
 -----
 
-* The core_clk tree is rooted at the fifth north site from the northeast corner, just west of the
-  keep-out and above the east strip, and serves the west strip, the column channels and the east
+* The core_clk tree is rooted at the sixth north site from the northeast corner, about 160 um west
+  of the keep-out, over the east edge of the SRAM column and next to the east strip, and serves the west strip, the column channels and the east
   strip. The east strip holds the logic that runs in every workload (vout, the reference path, the
   ring node, the divider and the root gates' enable registers), so the always-running part of the
   tree starts next to it. In release 1.0 the pad sat 342 um further west, near the middle of the
@@ -596,7 +611,7 @@ The rules behind the order:
   frame-store requests, north the ring, clocks, resets and test pins.
 * vin_clk takes the southernmost west site and fs_drop and fs_repeat the westernmost south sites,
   which keeps the vin_clk branch to the request flops short.
-* core_clk takes the fifth north site from the northeast corner, above the east strip, where the
+* core_clk takes the sixth north site from the northeast corner, next to the east strip, where the
   logic that runs in every workload sits.
 * The four sites nearest the northeast corner on the north and east edges carry signals only,
   since no supply may land at the keep-out corner. On the east edge these are vout_data[6] to
