@@ -65,6 +65,7 @@ module castine_core
   logic        input_lost_q;
   logic        rd_req_next;
   logic        elastic_busy;
+  logic        vs_valid_next;
   logic        field_active;
   logic [13:0] field_gap;
   logic        gap_expired;
@@ -368,10 +369,10 @@ module castine_core
 
   // INPUT AND ELASTIC ROOT GATES
   // The input section runs when the input port wakes it and while it holds a word or an output. A
-  // register write opens it for the cycle of a counter clear. The elastic section runs a cycle ahead of
-  // each read request, while the scaler runs, while a read or write is in flight, for the cycle
-  // after a field start, an input cut or a change of input_lost, and during BIST. The field start
-  // and the cut reach its gated side one cycle late.
+  // register write opens it for the cycle of a counter clear. The elastic section runs a cycle ahead
+  // of each read request and of each output of the scaler, while a read or write is in flight, for
+  // the cycle after a field start, an input cut or a change of input_lost, and during BIST. The
+  // field start and the cut reach its gated side one cycle late.
   always_ff @(posedge flags_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       input_lost_q <= 1'b1;
@@ -381,7 +382,7 @@ module castine_core
   end
 
   assign input_clk_en_next = input_run_next | regs_clk_en_next;
-  assign elastic_clk_en_next = rd_req_next | rd_req | scaler_busy | vs_valid | elastic_busy | (pix_valid & pix_sof)
+  assign elastic_clk_en_next = rd_req_next | rd_req | vs_valid_next | vs_valid | elastic_busy | (pix_valid & pix_sof)
                                | input_cut | (input_lost ^ input_lost_q) | bist_busy;
 
   root_gate u_input_gate (
@@ -566,6 +567,7 @@ module castine_core
     .coef_wr_data           (coef_wr_data),
     .coef_wr_busy_v         (coef_wr_busy_v),
     .busy                   (vs_busy),
+    .vs_valid_next          (vs_valid_next),
     .vs_valid               (vs_valid),
     .vs_data                (vs_data),
     .vs_sol                 (vs_sol),

@@ -78,6 +78,7 @@ module vin_port (
   logic [19:0] capture_data;
   logic        write_open;                      // write side out of reset, seen in vin_clk
   logic        word_clk;                        // vin_clk edges that take a captured word
+  logic        capture_clk;
 
   always_ff @(posedge vin_clk or negedge vin_local_rst_n) begin
     if (!vin_local_rst_n) begin
@@ -87,7 +88,15 @@ module vin_port (
     end
   end
 
-  always_ff @(posedge vin_clk) begin
+  // The data flops take only the words that vin_valid marks, since no other word is read.
+  cg_cell u_cg_capture (
+    .clk     (vin_clk),
+    .en      (vin_valid),
+    .test_en (test_en),
+    .gclk    (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     capture_data <= vin_data;
   end
 

@@ -35,6 +35,7 @@ module vscale
 
   // OUTPUT STREAM
   output logic            busy,                   // work in flight, for the root gate
+  output logic            vs_valid_next,          // vs_valid at the next edge, for the elastic root gate
   output logic            vs_valid,
   output logic [19:0]     vs_data,
   output logic            vs_sol,
@@ -522,6 +523,7 @@ module vscale
     .in_bypass  (pipe_bypass[3]),
     .line_rdata (line_rdata),
     .coef_rdata (coef_rdata),
+    .out_next   (vs_valid_next),
     .vs_valid   (vs_valid),
     .vs_data    (vs_data),
     .vs_sol     (vs_sol),

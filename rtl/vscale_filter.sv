@@ -21,6 +21,7 @@ module vscale_filter (
 
   // OUTPUT STREAM
   output logic             busy,                  // a sample is in stages 4 to 7
+  output logic             out_next,              // vs_valid at the next edge
   output logic             vs_valid,
   output logic [19:0]      vs_data,
   output logic             vs_sol,
@@ -157,6 +158,7 @@ module vscale_filter (
 
   assign s4_tap = {s4_newest, s4_held};
   assign busy = s4_valid | s5_valid | s6_valid | vs_valid;
+  assign out_next = s6_valid;
 
   // STAGE 5 PRODUCTS
   always_ff @(posedge clk) begin
