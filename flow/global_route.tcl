@@ -13,4 +13,22 @@ set_global_routing_layer_adjustment Metal2 0.55
 set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.15
+
+# The vertical traffic between the elastic buffer's control in the east strip and the output fetch at the south
+# end runs beside the column's east edge on Metal2, where a gcell by elastic2 lacked one track. A band three gcells
+# wide along that edge keeps a smaller reserve.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set column_east 0
+foreach inst [$block getInsts] {
+  if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    set column_east [expr {max($column_east, [[$inst getBBox] xMax])}]
+  }
+}
+set core [$block getCoreArea]
+set band [expr {3 * 7.2}]
+set_global_routing_region_adjustment \
+  [list [expr {double($column_east) / $dbu}] [expr {double([$core yMin]) / $dbu}] \
+        [expr {double($column_east) / $dbu + $band}] [expr {double([$core yMax]) / $dbu}]] \
+  -layer Metal2 -adjustment 0.45
 set_routing_layers -signal Metal2-Metal5
