@@ -14,9 +14,10 @@ set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.15
 
-# The vertical traffic between the elastic buffer's control in the east strip and the output fetch at the south
-# end runs beside the column's east edge on Metal2, where a gcell by elastic2 lacked one track. A band three gcells
-# wide along that edge keeps a smaller reserve.
+# Beside the column's east edge the line stores' read data, the elastic buffer's control and the output fetch all
+# run north and south on Metal2. In trial layouts one gcell edge lacked a track at the edge itself, and with a band
+# three gcells wide six edges lacked one to two tracks 36 to 65 um east of it. A band ten gcells wide keeps a
+# smaller reserve.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set column_east 0
@@ -26,7 +27,7 @@ foreach inst [$block getInsts] {
   }
 }
 set core [$block getCoreArea]
-set band [expr {3 * 7.2}]
+set band [expr {10 * 7.2}]
 set_global_routing_region_adjustment \
   [list [expr {double($column_east) / $dbu}] [expr {double([$core yMin]) / $dbu}] \
         [expr {double($column_east) / $dbu + $band}] [expr {double([$core yMax]) / $dbu}]] \

@@ -79,6 +79,7 @@ module castine_core
   logic        elastic_clk;
   logic        elastic_clk_en_next;
   logic        elastic_open;                    // elastic root gate passes this cycle's edge
+  logic        input_open;                      // input root gate passes this cycle's edge
   logic        flags_clk;
 
   // REGISTER BUS
@@ -324,8 +325,10 @@ module castine_core
     end
   end
 
+  // The scaler's input register hangs below the input root gate, which passes every edge that ends a
+  // pix_valid cycle.
   cg_cell u_cg_pixel_stage (
-    .clk     (core_clk),
+    .clk     (input_clk),
     .en      (pix_valid),
     .test_en (scan_en),
     .gclk    (pixel_stage_clk)
@@ -649,6 +652,7 @@ module castine_core
   // OUTPUT
   vout u_vout (
     .clk                 (core_clk),
+    .read_clk            (elastic_clk),
     .rst_n               (core_rst_sync_n),
     .test_en             (scan_en),
     .clk27               (clk27),
@@ -768,20 +772,27 @@ module castine_core
     .pad_data  (vout_data)
   );
 
-  // ELASTIC GATE RULE
-  // A read or a scaler write must never meet the elastic section with its clock stopped.
+  // ROOT GATE RULES
+  // A read, a read answer or a scaler write must never meet the elastic section with its clock
+  // stopped, nor a pixel the input section.
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       elastic_open <= 1'b0;
+      input_open <= 1'b0;
     end else begin
       elastic_open <= elastic_clk_en_next;
+      input_open <= input_clk_en_next;
     end
   end
 
   always @(posedge core_clk) begin
-    if (core_rst_sync_n && !test_mode && (rd_req || vs_valid)) begin
+    if (core_rst_sync_n && !test_mode && (rd_req || rd_valid || vs_valid)) begin
       assert (elastic_open)
         else $error("castine_core: elastic access with its root gate shut");
+    end
+    if (core_rst_sync_n && !test_mode && pix_valid) begin
+      assert (input_open)
+        else $error("castine_core: input pixel with its root gate shut");
     end
   end
 

@@ -4,6 +4,7 @@ module vout (
   input  logic        rst_n,
   input  logic        test_en,
   input  logic        clk27,
+  input  logic        read_clk,           // clk behind the elastic root gate
   input  logic        tick27,
   input  logic        cfg_standard,       // 0 = 525, 1 = 625
   input  logic        cfg_run,
@@ -111,6 +112,7 @@ module vout (
   vout_fetch u_fetch (
     .clk           (clk),
     .format_clk    (format_clk),
+    .read_clk      (read_clk),
     .test_en       (test_en),
     .rst_n         (rst_n),
     .format_load   (format_load),

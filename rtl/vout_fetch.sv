@@ -2,6 +2,7 @@
 module vout_fetch (
   input  logic        clk,
   input  logic        format_clk,         // clk edges that end a format_load cycle
+  input  logic        read_clk,           // clk behind the elastic root gate, which passes each rd_valid edge
   input  logic        rst_n,
   input  logic        test_en,
   input  logic        format_load,
@@ -185,7 +186,7 @@ module vout_fetch (
   // WORD BUFFERS
   // A word that misses after the line has started, because an input reset abandoned the line or
   // the writer fell behind, is shown black rather than whatever the SRAM register last held.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_ahead <= '0;
     end else if (rd_valid) begin
