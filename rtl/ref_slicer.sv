@@ -146,7 +146,7 @@ module ref_slicer (
       sample_prev <= 10'd0;
       index <= 11'd0;
       index_prev <= 11'd0;
-    end else if (sample_load) begin
+    end else begin
       sample <= adc_sample;
       sample_prev <= sample;
       index_prev <= index;

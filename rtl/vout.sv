@@ -40,7 +40,6 @@ module vout (
   logic        format_clk;
   logic        word_clk;
   logic        format_load;
-  logic        word_load;
   logic [10:0] h_count;
   logic        line_begin;
   logic        field_bit;
@@ -96,7 +95,6 @@ module vout (
     .ref_line_at_start (ref_line_at_start),
     .load_next         (load_next),
     .format_load       (format_load),
-    .word_load         (word_load),
     .h_count           (h_count),
     .line_begin        (line_begin),
     .field_bit         (field_bit),
@@ -140,8 +138,6 @@ module vout (
     .word_clk     (word_clk),
     .rst_n        (rst_n),
     .clk27        (clk27),
-    .format_load  (format_load),
-    .word_load    (word_load),
     .cfg_standard (cfg_standard),
     .h_count      (h_count),
     .field_bit    (field_bit),

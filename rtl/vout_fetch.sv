@@ -102,7 +102,7 @@ module vout_fetch (
       sub_pixel <= 2'd0;
       luma_slot <= 1'b0;
       pixels_left <= 10'd0;
-    end else if (format_load) begin
+    end else begin
       if (h_count == EAV_START) begin
         pixel_on <= 1'b0;
       end else if (picture_start) begin

@@ -4,8 +4,6 @@ module vout_format (
   input  logic        word_clk,           // clk edges that end a word_load cycle
   input  logic        rst_n,
   input  logic        clk27,
-  input  logic        format_load,
-  input  logic        word_load,
   input  logic        cfg_standard,
   input  logic [10:0] h_count,
   input  logic        field_bit,
@@ -46,7 +44,7 @@ module vout_format (
       code_word <= 1'b0;
       code_value <= 10'd0;
       chroma_slot <= 1'b1;
-    end else if (format_load) begin
+    end else begin
       code_word <= eav_word || sav_word;
       chroma_slot <= !h_count[0];
       case (h_count[1:0])
@@ -71,7 +69,7 @@ module vout_format (
   always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_next <= 10'd0;
-    end else if (word_load) begin
+    end else begin
       if (code_word) begin
         word_next <= code_value;
       end else if (pixel_on) begin

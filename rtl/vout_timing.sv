@@ -18,7 +18,6 @@ module vout_timing (
   input  logic [9:0]  ref_line_at_start,
   output logic [2:0]  load_next,          // advance, format_load and word_load of the next cycle
   output logic        format_load,        // formatter decode stage loads this cycle
-  output logic        word_load,          // formatter output word loads this cycle
   output logic [10:0] h_count,
   output logic        line_begin,         // first cycle of a line at its EAV
   output logic        field_bit,
@@ -40,7 +39,7 @@ module vout_timing (
   localparam logic [9:0]  LINES_525 = 10'd525;
   localparam logic [9:0]  LINES_625 = 10'd625;
 
-  logic [3:0]  tick_delay;
+  logic [2:0]  tick_delay;
   logic        advance;
   logic        line_step;
   logic [10:0] last_word;
@@ -81,16 +80,15 @@ module vout_timing (
   // clk27 edge that ends the next tick27 cycle. No formatter register changes on a clk27 edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tick_delay <= 4'd0;
+      tick_delay <= 3'd0;
     end else begin
-      tick_delay <= {tick_delay[2:0], tick27};
+      tick_delay <= {tick_delay[1:0], tick27};
     end
   end
 
   assign load_next = tick_delay[2:0];
   assign advance = tick_delay[1];
   assign format_load = tick_delay[2];
-  assign word_load = tick_delay[3];
 
   // WORD COUNT
   assign last_word = cfg_standard ? LAST_WORD_625 : LAST_WORD_525;
@@ -101,7 +99,7 @@ module vout_timing (
   always_ff @(posedge advance_clk or negedge rst_n) begin
     if (!rst_n) begin
       h_count <= 11'd0;
-    end else if (advance) begin
+    end else begin
       if (h_count >= last_word) begin
         h_count <= 11'd0;
       end else begin
@@ -139,7 +137,7 @@ module vout_timing (
   always_ff @(posedge advance_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_line <= 10'd2;
-    end else if (advance) begin
+    end else begin
       if (line_count >= line_total) begin
         next_line <= 10'd1;
       end else begin
@@ -180,7 +178,7 @@ module vout_timing (
       next_window_first <= 1'b0;
       next_fs_req <= 1'b0;
       next_window_index <= 10'd0;
-    end else if (advance) begin
+    end else begin
       next_field <= decode_field;
       next_vblank <= decode_vblank;
       next_window <= decode_window0 || decode_window1;
@@ -200,7 +198,7 @@ module vout_timing (
     if (!rst_n) begin
       next_picture <= 1'b0;
       next_picture_index <= 9'd0;
-    end else if (advance) begin
+    end else begin
       next_picture <= next_window && (next_window_index >= {1'b0, cfg_out_top}) && (picture_offset < {1'b0, cfg_out_lines});
       next_picture_index <= picture_offset[8:0];
     end
