@@ -32,4 +32,32 @@ set_global_routing_region_adjustment \
   [list [expr {double($column_east) / $dbu}] [expr {double([$core yMin]) / $dbu}] \
         [expr {double($column_east) / $dbu + $band}] [expr {double([$core yMax]) / $dbu}]] \
   -layer Metal2 -adjustment 0.45
+
+# The channel mouths at both ends of the column are crossed by every wire that leaves a channel, on Metal3 and
+# Metal5. At the east mouth of the coef_v and coef_y channel seven gcell edges lacked one or two tracks in trial
+# layouts, so three gcells at each end of every channel keep smaller reserves on those layers.
+set column_west [$core xMax]
+set srams {}
+foreach inst [$block getInsts] {
+  if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    set column_west [expr {min($column_west, [[$inst getBBox] xMin])}]
+    lappend srams [list [[$inst getBBox] yMin] [[$inst getBBox] yMax] [$inst getOrient]]
+  }
+}
+set srams [lsort -integer -index 0 $srams]
+set mouth [expr {3 * 7.2}]
+set channel_height 80.0
+for {set index 0} {$index < [llength $srams]} {incr index} {
+  lassign [lindex $srams $index] bottom top orient
+  if {$orient ne "MX"} continue
+  set channel_top [expr {double($top) / $dbu + $channel_height}]
+  if {$index + 1 < [llength $srams]} {
+    set channel_top [expr {min($channel_top, double([lindex $srams $index+1 0]) / $dbu)}]
+  }
+  foreach x [list [expr {double($column_west) / $dbu}] [expr {double($column_east) / $dbu}]] {
+    set box [list [expr {$x - $mouth}] [expr {double($top) / $dbu}] [expr {$x + $mouth}] $channel_top]
+    set_global_routing_region_adjustment $box -layer Metal3 -adjustment 0.1
+    set_global_routing_region_adjustment $box -layer Metal5 -adjustment 0.05
+  }
+}
 set_routing_layers -signal Metal2-Metal5

@@ -2,8 +2,9 @@
 # North and south run west to east, east and west run south to north.
 # vin_clk takes the southernmost west site and fs_drop and fs_repeat the westernmost south sites, so the
 # vin_clk branch to the handshake flops stays short. The four sites nearest the northeast corner carry signals.
-# core_clk sits just west of the keep-out, above the east strip, whose output, reference and control logic
-# runs in every workload, so the always-running part of its tree stays short.
+# core_clk stays near the middle of the edge. Four sites further east, above the corridor west of the keep-out,
+# the always-running trunk was no cheaper (0.826 mW against 0.812 mW in two layouts of the same RTL), and its
+# root and first buffers took tracks in the corridor, the east strip's only way north.
 set pad_order(west) {
   vin_clk vin_valid
   vin_data_0 vin_data_1 vin_data_2 vin_data_3 vin_data_4 vin_data_5 vin_data_6 vin_data_7 vin_data_8 vin_data_9
@@ -26,7 +27,7 @@ set pad_order(east) {
 set pad_order(north) {
   iovdd_n0 iovss_n0 test_mode scan_en vin_rst_n
   vdd_n0 vss_n0
-  core_rst_n iovdd_n1 iovss_n1 ring_rst_n iovdd_n2 core_clk iovss_n2
+  core_rst_n core_clk iovdd_n1 iovss_n1 ring_rst_n iovdd_n2 iovss_n2
   ring_clk ring_frame ring_din ring_dout
 }
 
