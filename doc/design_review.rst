@@ -468,7 +468,8 @@ give them.
        list of vin_clk flops on every edge, and did not state that timing codes must carry
        vin_valid.
      - Plan corrected. The request path runs on every vin_clk edge, and timing codes were always
-       decoded from valid words alone.
+       decoded from valid words alone. The pad went back to its release 1.0 site, since the trunk
+       was no cheaper four sites east.
      - fields and workload (requests between fields with vin_valid low)
      - closed: plan corrected; fields and workload pass
 

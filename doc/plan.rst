@@ -342,6 +342,15 @@ SD line.
   fs_repeat output budget pays. The dropped-word count has a gate of its own.
 * Registers that hold a constant while a function is disabled are written only when they differ,
   so the PLL's integrator, DAC word and lock counters stay gated with the loop off.
+* The one-bit flags and pulses that must run in idle share gates opened only by the events that
+  move them: the elastic buffer's field bookkeeping and request queue, the core's event flags,
+  vout's strobes and line probe, the slicer's edge, wrap and field logic, the SPI frame, the ring
+  node's handshake and the input port's loss detector, which stops with vin_clk. Registers behind a
+  phase gate load on every edge it passes, with no second gate for the same condition.
+* Registers that load on an event that a root gate already passes hang below that gate rather than
+  on the trunk: the output fetch's word register (rd_valid) below the elastic gate and the scaler's
+  input register (pix_valid) below the input gate. Assertions check that every read, read answer,
+  scaler write and input pixel meets its section's gate open.
 * Each is a ``root_gate``, which holds the gate and the register that drives its enable. The gate
   passes the edge at the end of cycle t+1 when the enable was high in cycle t, so every term is an
   event of the next cycle, taken one stage before the section sees it (see the table). The gated
@@ -391,10 +400,10 @@ SD line.
        write waiting; BIST
    * - elastic
      - ``elastic`` with elastic0 to elastic3, except the request queue, the field bookkeeping and
-       the status counters
-     - vout's read request of the next cycle; a read request; the scaler's enable or output; a read
-       or packed write in flight; a field start, an input cut or a change of input_lost, each of
-       which reaches the gated side one cycle late; BIST
+       the status counters, and the output fetch's word register
+     - vout's read request of the next cycle; a read request; the vertical filter's output of the
+       next cycle or this one; a read or packed write in flight; a field start, an input cut or a
+       change of input_lost, each of which reaches the gated side one cycle late; BIST
    * - register file
      - write side of ``regs``
      - the ring's bus request and the cycle after it, and the end of a BIST run
@@ -531,12 +540,11 @@ The measured result of release 1.1 is given under Layout results.
 Trees
 -----
 
-* The core_clk tree is rooted at the sixth north site from the northeast corner, about 160 um west
-  of the keep-out, over the east edge of the SRAM column and next to the east strip, and serves the west strip, the column channels and the east
-  strip. The east strip holds the logic that runs in every workload (vout, the reference path, the
-  ring node, the divider and the root gates' enable registers), so the always-running part of the
-  tree starts next to it. In release 1.0 the pad sat 342 um further west, near the middle of the
-  edge.
+* The core_clk tree is rooted at the north pad near the middle of the edge and serves the west
+  strip, the column channels and the east strip. The pad was tried four sites further east, next to
+  the east strip, which holds the logic that runs in every workload. The always-running trunk was
+  no cheaper there (0.826 mW against 0.812 mW in two layouts of the same RTL), and the root sat over
+  the corridor that is the east strip's only way north, so the pad stayed.
 * vin_clk enters at the southernmost signal site of the west edge and serves the input capture
   flops beside the west pads, the FIFO write side and the request flops of fs_drop and fs_repeat at
   the west end of the south edge. The branch stays in the southwest, so the 6.5 ns output budget
@@ -602,8 +610,8 @@ pad script places. North and south run west to east, east and west run south to 
        iovss_e1, vout_data[2], vout_data[3], vdd_e0, vss_e0, vout_clk, vout_data[4], iovdd_e2,
        iovss_e2, vout_data[5], iovdd_e3, iovss_e3, vout_data[6] to vout_data[9]
    * - north (18)
-     - iovdd_n0, iovss_n0, test_mode, scan_en, vin_rst_n, vdd_n0, vss_n0, core_rst_n, iovdd_n1,
-       iovss_n1, ring_rst_n, iovdd_n2, core_clk, iovss_n2, ring_clk, ring_frame, ring_din, ring_dout
+     - iovdd_n0, iovss_n0, test_mode, scan_en, vin_rst_n, vdd_n0, vss_n0, core_rst_n, core_clk,
+       iovdd_n1, iovss_n1, ring_rst_n, iovdd_n2, iovss_n2, ring_clk, ring_frame, ring_din, ring_dout
 
 The rules behind the order:
 
@@ -611,8 +619,6 @@ The rules behind the order:
   frame-store requests, north the ring, clocks, resets and test pins.
 * vin_clk takes the southernmost west site and fs_drop and fs_repeat the westernmost south sites,
   which keeps the vin_clk branch to the request flops short.
-* core_clk takes the sixth north site from the northeast corner, next to the east strip, where the
-  logic that runs in every workload sits.
 * The four sites nearest the northeast corner on the north and east edges carry signals only,
   since no supply may land at the keep-out corner. On the east edge these are vout_data[6] to
   vout_data[9], whose boundary flops sit just south of the keep-out.
