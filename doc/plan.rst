@@ -760,20 +760,27 @@ Routing and fill
      - reduction
      - reason
    * - Metal2
-     - 0.55
+     - 0.5
      - carries the pin escapes of every row and crowds first, so much of it is left to the
        detailed router
    * - Metal3
-     - 0.25
+     - 0.2
      - crosses the channel mouths with Metal5. At 0.5 the coef_v and coef_y mouth overflowed by
-       153 tracks, at 0.3 by 4 on the gated netlist, at 0.25 by none.
+       153 tracks, at 0.3 by 4 on the gated netlist of release 1.0, at 0.25 by none there, and by
+       one or two tracks on a few edges with the gating of release 1.1
    * - Metal4
      - 0.05
      - no standard cell has a pin on it, and the line stores' read data runs beside the column on
        it and on Metal2
    * - Metal5
-     - 0.15
-     -
+     - 0.1
+     - crosses the channel mouths with Metal3
+
+Release 1.0 used 0.55, 0.25 and 0.15 on Metal2, Metal3 and Metal5. With the gating of release 1.1
+the trial layouts left one to seven gcell edges one or two tracks over those reserves, at the east
+mouth of the coef_v and coef_y channel and beside the column's east edge, while detailed routing
+left no violation, so each reserve is 0.05 smaller. Region adjustments were tried first: they take
+capacity away on top of the layer's own and made those gcells worse.
 
 Power grid and IR drop
 ======================
