@@ -20,6 +20,8 @@ def main():
     simulation.add_arguments(parser, timeout_s=600)
     parser.add_argument("--config", default="signoff/castine.toml")
     parser.add_argument("--only", nargs="*", default=[], help="run names (test=NAME) to run, default all")
+    parser.add_argument("--misses", default="tests/extra/misses",
+                        help="runs that fail on the design as it stands, one a line with the reason")
     args = parser.parse_args()
 
     benches = tomllib.loads((simulation.ROOT / args.config).read_text()).get("extra_bench", [])
@@ -27,13 +29,27 @@ def main():
         print(f"FAIL extra bench: {args.config} lists no [[extra_bench]]")
         return 1
 
+    # A listed miss runs with the others and is reported, but only fails the step once it passes,
+    # since its row must then be removed.
+    misses = {}
+    misses_path = simulation.ROOT / args.misses
+    if misses_path.is_file():
+        for line in misses_path.read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                entry, _, reason = line.partition("  ")
+                misses[entry.strip()] = reason.strip()
+
     work = Path(args.work)
     failed = 0
     passed = 0
+    missed = 0
     for bench in benches:
         top = bench["top"]
         files = simulation.file_list(work / f"{top}.f", bench=CELL_MODELS + bench["files"])
-        for entry in bench.get("plusargs", [""]):
+        entries = list(bench.get("plusargs", [""]))
+        if bench is benches[0]:
+            entries += [entry for entry in misses if entry not in entries]
+        for entry in entries:
             words = shlex.split(entry)
             name = ",".join(word.lstrip("+") for word in words) or "default"
             if args.only and name not in args.only:
@@ -43,14 +59,22 @@ def main():
                                         work / f"{top}.{name}.log", args.timeout)
             verdict = simulation.bench_verdict(text)
             seconds = time.time() - start
-            if code == 0 and verdict == "PASS":
+            if entry in misses:
+                if code == 0 and verdict == "PASS":
+                    failed += 1
+                    print(f"FAIL {top} {name}: listed as a miss in {args.misses} but passes; remove its row")
+                else:
+                    missed += 1
+                    print(f"MISS {top} {name}: {verdict or 'no verdict'}, listed: {misses[entry]} "
+                          f"({seconds:.0f} s, {work / f'{top}.{name}.log'})")
+            elif code == 0 and verdict == "PASS":
                 passed += 1
                 print(f"PASS {top} {name} ({seconds:.0f} s)")
             else:
                 failed += 1
                 print(f"FAIL {top} {name}: exit {code}, {verdict or 'no verdict'} ({seconds:.0f} s, "
                       f"{work / f'{top}.{name}.log'})")
-    print(f"{passed} passed, {failed} failed")
+    print(f"{passed} passed, {failed} failed, {missed} listed misses")
     return 1 if failed or not passed else 0
 
 

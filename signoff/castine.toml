@@ -9,4 +9,4 @@ extra_rules = false
 [[extra_bench]]
 top = "castine_extra_tb"
 files = ["tb/tb_vout_monitor.sv", "tb/tb_spi_dac.sv", "tb/tb_reference.sv", "tests/extra/castine_extra_tb.sv"]
-plusargs = ["+test=loss_regain", "+test=field_edges", "+test=stream_stop_1", "+test=stream_stop_3", "+test=sparse_words", "+test=shut_sections"]
+plusargs = ["+test=loss_regain", "+test=field_edges", "+test=stream_stop_1", "+test=stream_stop_3", "+test=sparse_words", "+test=shut_sections", "+test=field_cut", "+test=vin_reset", "+test=late_field", "+test=ref_edges"]

@@ -13,10 +13,16 @@ module castine_extra_tb;
   localparam logic [7:0] REG_ELASTIC_UNDERRUN = 8'h16;
   localparam logic [7:0] REG_DROP_REQUESTS = 8'h17;
   localparam logic [7:0] REG_REPEAT_REQUESTS = 8'h18;
+  localparam logic [7:0] REG_PHASE_ERROR = 8'h19;
+  localparam logic [7:0] REG_DAC_WORD = 8'h1A;
+  localparam logic [7:0] REG_REF_LEVEL = 8'h09;
+  localparam logic [7:0] REG_PLL_GAIN = 8'h0A;
+  localparam logic [7:0] REG_DAC_CENTER = 8'h0B;
   localparam logic [7:0] REG_BIST_CONTROL = 8'h28;
   localparam logic [7:0] REG_BIST_RESULT = 8'h29;
 
   localparam int INPUT_LOST = 0;
+  localparam int REF_LOCKED = 1;
   localparam int COEF_INVALID = 4;
   localparam int BIST_BUSY = 5;
   localparam int BIST_DONE = 6;
@@ -100,14 +106,20 @@ module castine_extra_tb;
     .enable   (judging)
   );
 
-  // No reference: the slicer sees a flat blanking level.
+  // No reference: the slicer sees a flat blanking level, unless a run drives its own samples.
+  wire  [9:0] reference_data;
+  logic       own_samples = 0;
+  logic [9:0] sample_data = 10'd240;
+
   tb_reference u_reference (
     .adc_clk    (adc_clk),
     .enable     (1'b0),
     .start_line (1),
     .delay_ns   (0),
-    .adc_data   (adc_data)
+    .adc_data   (reference_data)
   );
+
+  assign adc_data = own_samples ? sample_data : reference_data;
 
   // RUN STATE
   string   test_name = "";
@@ -241,6 +253,7 @@ module castine_extra_tb;
   int          out_top = 0;
   int          out_lines = 0;
   logic [31:0] v_step = 32'h0001_0000;
+  logic [31:0] v_offset [0:1] = '{0, 0};
 
   task automatic load_case(input string name);
     string directory;
@@ -276,6 +289,8 @@ module castine_extra_tb;
           out_top = int'(setup_words[2 * setup_count + 1][24:16]);
         end
         8'h04: v_step = setup_words[2 * setup_count + 1];
+        8'h05: v_offset[0] = setup_words[2 * setup_count + 1];
+        8'h06: v_offset[1] = setup_words[2 * setup_count + 1];
         default: ;
       endcase
       setup_count++;
@@ -453,6 +468,10 @@ module castine_extra_tb;
   int     word_gap = 0;
   int     long_gap_every = 0;
   int     long_gap = 0;
+  logic [7:0] late_requests = 0;
+  realtime late_ns = 0;
+  logic   late_parity = 0;
+  logic   stray_after_stop = 0;
 
   task automatic present(input logic [19:0] word, input logic pixel);
     @(negedge vin_clk);
@@ -506,7 +525,33 @@ module castine_extra_tb;
         repeat (word_gap) drive_idle();
     end
     drive_idle();
+    if (stray_after_stop && stop_word[f] >= 0) begin
+      wait_ns(10000.0);
+      send_stray_field(!params[5][0] ^ f[0], slot_start(f, 2) - slot_start(f, 1) - 8, 0);
+    end
     store_busy = 0;
+  endtask
+
+  // One row of the given parity, closed by a V = 1 line. Without the opening V = 1 line, the row
+  // starts a field by its F alone.
+  task automatic send_stray_field(input logic f, input int pixels, input logic opening);
+    if (opening) begin
+      for (int k = 0; k < 4; k++)
+        present(trs_word(k, f, 1, 1), 0);
+      for (int k = 0; k < 4; k++)
+        present(trs_word(k, f, 1, 0), 0);
+    end
+    for (int k = 0; k < 4; k++)
+      present(trs_word(k, f, 0, 1), 0);
+    for (int k = 0; k < 4; k++)
+      present(trs_word(k, f, 0, 0), 0);
+    for (int i = 0; i < pixels; i++)
+      present({10'(16 + $urandom_range(900)), 10'(16 + $urandom_range(900))}, 1);
+    for (int k = 0; k < 4; k++)
+      present(trs_word(k, f, 1, 1), 0);
+    for (int k = 0; k < 4; k++)
+      present(trs_word(k, f, 1, 0), 0);
+    drive_idle();
   endtask
 
   initial begin : frame_store
@@ -516,8 +561,12 @@ module castine_extra_tb;
       while (field_requests == seen)
         @(posedge poll_tick);
       seen = field_requests;
-      if (store_answers)
+      if (late_requests[seen - 1]) begin
+        wait_ns(late_ns);
+        send_field(request_field ^ late_parity);
+      end else if (store_answers) begin
         send_field(request_field);
+      end
     end
   end
 
@@ -537,6 +586,9 @@ module castine_extra_tb;
   int      first_blanked = -1;
   logic    picture_on = 1;
   int      off_lines = 0;
+  logic    black_field [0:1] = '{0, 0};
+  logic    free_field [0:1] = '{0, 0};             // window lines not judged
+  int      repeat_from [0:1] = '{-1, -1};
 
   function automatic logic [9:0] black_word(input int k);
     return (k % 2 == 0) ? 10'h200 : 10'h040;
@@ -563,6 +615,13 @@ module castine_extra_tb;
     return 1440;
   endfunction
 
+  // A missing picture line repeats the last one shown in its field.
+  function automatic int shown_line(input int f, input int w);
+    if (repeat_from[f] > 0 && w >= repeat_from[f] && w < out_top + out_lines)
+      return repeat_from[f] - 1;
+    return w;
+  endfunction
+
   function automatic logic black_from(input int first);
     for (int k = first; k < 1440; k++) begin
       if (u_vout.line_words[k] != black_word(k))
@@ -573,11 +632,14 @@ module castine_extra_tb;
 
   task automatic compare_line(input int f, input int w, input int line);
     int good;
-    good = matching_words(f, w);
+    int source;
+    source = shown_line(f, w);
+    good = matching_words(f, source);
     compared[f]++;
     if (good != 1440)
-      fail($sformatf("case %s field %0d window line %0d (line %0d): word %0d is %03h, expected %03h",
-                     case_name, f, w, line, good, u_vout.line_words[good], expect_words[expect_index(f, w, good)]));
+      fail($sformatf("case %s field %0d window line %0d (line %0d) as window line %0d: word %0d is %03h, expected %03h",
+                     case_name, f, w, line, source, good, u_vout.line_words[good],
+                     expect_words[expect_index(f, source, good)]));
   endtask
 
   task automatic check_line();
@@ -608,6 +670,12 @@ module castine_extra_tb;
       black_checked[f]++;
       if (!black)
         fail($sformatf("field %0d window line %0d (line %0d) below the compared lines is not black", f, w, line));
+    end else if (free_field[f]) begin
+      return;
+    end else if (black_field[f]) begin
+      black_checked[f]++;
+      if (!black)
+        fail($sformatf("field %0d window line %0d (line %0d) carries picture in a black field", f, w, line));
     end else if (loss_seen && f == loss_field && first_word > loss_limit) begin
       if (!black)
         fail($sformatf("field %0d window line %0d (line %0d) starts %0.0f ns after vin_clk stopped and is not black",
@@ -970,6 +1038,273 @@ module castine_extra_tb;
     expect_counter(REG_ELASTIC_UNDERRUN, 0, "shut_sections after the regain");
   endtask
 
+  // PICTURE LINES OF A CUT FIELD
+  // Picture line i reads rows n_i - 1 to n_i + 2, and is made once row n_i + 2 is complete. The cut
+  // row is the first row past the third line's rows that no line ends on, so that only whole rows
+  // decide which lines are made.
+  function automatic int picture_row(input int f, input int i);
+    return int'((longint'(v_offset[f][23:0]) + longint'(i) * longint'(v_step[23:0])) >>> 16);
+  endfunction
+
+  function automatic int lines_made(input int f, input int cut);
+    int made;
+    made = 0;
+    for (int i = 0; i < out_lines; i++) begin
+      if (picture_row(f, i) + 2 <= cut - 1)
+        made++;
+    end
+    return made;
+  endfunction
+
+  function automatic int cut_row(input int f);
+    for (int cut = picture_row(f, 2) + 3; cut < picture_row(f, out_lines - 1); cut++) begin
+      logic ends_here;
+      ends_here = 0;
+      for (int i = 0; i < out_lines; i++)
+        ends_here |= (picture_row(f, i) + 2 == cut);
+      if (!ends_here)
+        return cut;
+    end
+    return -1;
+  endfunction
+
+  // The field for output field 0 stops CUT_PIXELS pixels into its cut row. Lines made from the
+  // whole rows before it are shown, each later picture line is missing and repeats the last one
+  // made, and field 1 is shown whole.
+  localparam int CUT_PIXELS = 60;
+
+  task automatic prepare_cut(output int cut, output int made);
+    load_case("field_edges");
+    cut = cut_row(0);
+    made = lines_made(0, cut);
+    if (cut < 0 || made < 3 || made >= out_lines)
+      fail($sformatf("no cut row for field 0 (%0d, %0d lines made)", cut, made));
+    stop_word[0] = slot_start(0, cut + 1) + 8 + CUT_PIXELS;
+    repeat_from[0] = out_top + made;
+    note($sformatf("field 0 cut %0d pixels into row %0d, %0d of %0d picture lines made", CUT_PIXELS, cut, made,
+                   out_lines));
+  endtask
+
+  task automatic check_cut_fields(input string what, input int made);
+    wait_compared(0, 300);
+    wait_compared(1, 300);
+    wait_lines(2);
+    if (window_seen[0] != 243)
+      fail($sformatf("%s: %0d window lines of field 0 seen", what, window_seen[0]));
+    note($sformatf("%s: %0d and %0d window lines compared", what, compared[0], compared[1]));
+    check_requests(2);
+    expect_counter(REG_FIFO_OVERFLOW, 0, what);
+    expect_counter(REG_ELASTIC_OVERRUN, 0, what);
+    expect_counter(REG_DROP_REQUESTS, 0, what);
+    expect_counter(REG_REPEAT_REQUESTS, 0, what);
+    expect_counter(REG_INPUT_DROPPED, 0, what);
+    expect_status(INPUT_LOST, 0, what);
+    expect_status(PICTURE_RUNNING, 1, what);
+  endtask
+
+  // FIELD CUT BY A FIELD START
+  // Ten microseconds after the stop, a field of the other parity starts with no request
+  // outstanding. It ends field 0 with picture lines still due, and is itself discarded.
+  task automatic run_field_cut();
+    int          cut;
+    int          made;
+    logic [31:0] underrun;
+    prepare_cut(cut, made);
+    stray_after_stop = 1;
+    start_up();
+    check_cut_fields("field_cut", made);
+    expect_counter(REG_LINE_OVERRUN, 1, "field_cut");
+    ring_read(REG_ELASTIC_UNDERRUN, underrun);
+    note($sformatf("field_cut: ELASTIC_UNDERRUN %0d", underrun[15:0]));
+  endtask
+
+  // INPUT RESET INSIDE A ROW
+  // vin_rst_n is pulsed as the store stops. The field under way is cut there, with no flush.
+  task automatic run_vin_reset();
+    int          cut;
+    int          made;
+    logic [31:0] overrun;
+    prepare_cut(cut, made);
+    start_up();
+    while (!store_busy)
+      @(posedge poll_tick);
+    while (store_busy)
+      @(posedge poll_tick);
+    vin_rst_n = 0;
+    repeat (20) @(posedge vin_clk);
+    #2.3;
+    vin_rst_n = 1;
+    note($sformatf("vin_rst_n pulsed on line %0d", u_vout.current_line));
+    check_cut_fields("vin_reset", made);
+    expect_counter(REG_ELASTIC_UNDERRUN, out_lines - made, "vin_reset");
+    ring_read(REG_LINE_OVERRUN, overrun);
+    note($sformatf("vin_reset: LINE_OVERRUN %0d", overrun[15:0]));
+  endtask
+
+  // FIELD STARTED AFTER ITS FIRST PICTURE LINE
+  // A field sent before the first request regains the input and is discarded. The first request
+  // is then answered three lines late, just after its output field's first picture line was read,
+  // with a field of the other parity, which is discarded with a drop, so field 0 stays black. A
+  // field has started since that first read, so the next request raises no repeat, and field 1 is
+  // shown whole.
+  task automatic run_late_field();
+    realtime first_read;
+    load_case("field_edges");
+    late_requests = 8'b001;
+    late_ns = 3.0 * line_ns();
+    late_parity = 1;
+    black_field[0] = 1;
+    start_up();
+
+    // Regain before the first request
+    send_stray_field(!params[5][0], slot_start(1, 2) - slot_start(1, 1) - 8, 1);
+    wait_ns(10000.0);
+    if (field_requests != 0)
+      fail("late_field: the first field request came before the regain");
+    expect_status(INPUT_LOST, 0, "late_field after the field sent before any request");
+
+    // Late field
+    wait_line(window_first(0) + out_top);
+    first_read = u_vout.eav_time + real'(u_vout.words_per_line() - 1440) * WORD_NS;
+    while (!(store_busy && store_slot >= 2))
+      @(posedge poll_tick);
+    note($sformatf("late_field: row 0 sent %0.0f ns after the first picture line began", $realtime - first_read));
+    if ($realtime < first_read)
+      fail("late_field: the field started before its first picture line");
+
+    wait_compared(1, 600);
+    wait_lines(2);
+    if (window_seen[0] != 243 || black_checked[0] != 243)
+      fail($sformatf("late_field: %0d window lines of field 0 seen, %0d checked black", window_seen[0], black_checked[0]));
+    if (field_requests != 2 || drop_pulses != 1 || repeat_pulses != 0)
+      fail($sformatf("late_field: %0d field requests, %0d drop and %0d repeat pulses, expected 2, 1 and 0",
+                     field_requests, drop_pulses, repeat_pulses));
+    expect_counter(REG_DROP_REQUESTS, 1, "late_field");
+    expect_counter(REG_REPEAT_REQUESTS, 0, "late_field");
+    expect_counter(REG_FIFO_OVERFLOW, 0, "late_field");
+    expect_counter(REG_LINE_OVERRUN, 0, "late_field");
+    expect_counter(REG_ELASTIC_OVERRUN, 0, "late_field");
+    expect_counter(REG_INPUT_DROPPED, 0, "late_field");
+    expect_counter(REG_ELASTIC_UNDERRUN, 0, "late_field");
+    expect_status(PICTURE_RUNNING, 1, "late_field");
+  endtask
+
+  // LATE FIELD OF THE MATCHING PARITY
+  // As late_field, but the late field has the parity of its output field. Its lines that were
+  // read before they were written are underruns, no drop or repeat is raised and no line is lost
+  // to an overrun, and field 1 is shown whole. Field 0's window lines are not judged.
+  task automatic run_late_field_match();
+    realtime first_read;
+    logic [31:0] underrun;
+    load_case("field_edges");
+    late_requests = 8'b001;
+    late_ns = 3.0 * line_ns();
+    late_parity = 0;
+    free_field[0] = 1;
+    start_up();
+    send_stray_field(!params[5][0], slot_start(1, 2) - slot_start(1, 1) - 8, 1);
+    wait_ns(10000.0);
+    expect_status(INPUT_LOST, 0, "late_field_match after the field sent before any request");
+    wait_line(window_first(0) + out_top);
+    first_read = u_vout.eav_time + real'(u_vout.words_per_line() - 1440) * WORD_NS;
+    while (!(store_busy && store_slot >= 2))
+      @(posedge poll_tick);
+    if ($realtime < first_read)
+      fail("late_field_match: the field started before its first picture line");
+    wait_compared(1, 600);
+    wait_lines(2);
+    if (field_requests != 2 || drop_pulses != 0 || repeat_pulses != 0)
+      fail($sformatf("late_field_match: %0d field requests, %0d drop and %0d repeat pulses, expected 2, 0 and 0",
+                     field_requests, drop_pulses, repeat_pulses));
+    expect_counter(REG_DROP_REQUESTS, 0, "late_field_match");
+    expect_counter(REG_REPEAT_REQUESTS, 0, "late_field_match");
+    expect_counter(REG_FIFO_OVERFLOW, 0, "late_field_match");
+    expect_counter(REG_LINE_OVERRUN, 0, "late_field_match");
+    expect_counter(REG_ELASTIC_OVERRUN, 0, "late_field_match");
+    expect_counter(REG_INPUT_DROPPED, 0, "late_field_match");
+    ring_read(REG_ELASTIC_UNDERRUN, underrun);
+    if (underrun[15:0] == 0)
+      fail("late_field_match: no underrun for the lines read before the late field wrote them");
+    expect_status(PICTURE_RUNNING, 1, "late_field_match");
+  endtask
+
+  // REFERENCE EDGES
+  // The bench drives the ADC samples. Sample index 0 of line N is taken at the adc_clk edge 28.5
+  // words after the vout_clk edge that samples the XYZ word of the EAV beginning line N. Each
+  // pulse is one line-sync pulse of PULSE_SAMPLES samples at the tip level, in a line of its own,
+  // and PHASE_ERROR, DAC_WORD and the next word on the DAC follow the loop's arithmetic.
+  localparam int PULSE_SAMPLES = 127;
+  localparam int LEVEL = 163;
+  localparam int KP = 43;
+  localparam int KI = 53;
+  localparam int DAC_CENTER = 16'h7A31;
+
+  task automatic send_pulse(input int first_below, input int above, input int below);
+    int edges;
+    @(u_vout.eav_total);
+    edges = 0;
+    while (edges - 29 < first_below + PULSE_SAMPLES + 8) begin
+      int index;
+      @(posedge adc_clk);
+      edges++;
+      index = edges - 29;
+      #8.0;
+      if (index == first_below - 1)
+        sample_data = 10'(above);
+      else if (index == first_below)
+        sample_data = 10'(below);
+      else if (index > first_below && index < first_below + PULSE_SAMPLES)
+        sample_data = 10'd16;
+      else
+        sample_data = 10'd240;
+    end
+  endtask
+
+  task automatic run_ref_edges();
+    int          first_below [0:3] = '{100, 1500, 37, 858};
+    int          above [0:3] = '{213, 590, 186, 164};
+    int          below [0:3] = '{131, 95, 141, 155};
+    longint      integral;
+    logic [31:0] data;
+    start_up();
+    own_samples = 1;
+    ring_write(REG_REF_LEVEL, LEVEL);
+    ring_write(REG_PLL_GAIN, (KI << 16) | KP);
+    ring_write(REG_DAC_CENTER, DAC_CENTER);
+    ring_write(REG_CONTROL, 32'h38);
+    wait_lines(3);
+    integral = 0;
+    for (int n = 0; n < 4; n++) begin
+      longint crossing;
+      longint error;
+      longint dac;
+      int     words;
+      crossing = 64 * (first_below[n] - 1) + (64 * (above[n] - LEVEL)) / (above[n] - below[n]);
+      error = (crossing < 54912) ? crossing : crossing - 109824;
+      error = (error > 32767) ? 32767 : (error < -32768) ? -32768 : error;
+      integral = integral + error * KI;
+      integral = (integral > 67108863) ? 67108863 : (integral < -67108864) ? -67108864 : integral;
+      dac = DAC_CENTER + ((error * KP) >>> 6) + (integral >>> 10);
+      dac = (dac > 65535) ? 65535 : (dac < 0) ? 0 : dac;
+
+      send_pulse(first_below[n], above[n], below[n]);
+      wait_ns(2000.0);
+      ring_read(REG_PHASE_ERROR, data);
+      if (data[15:0] !== 16'(error))
+        fail($sformatf("ref_edges pulse %0d: PHASE_ERROR %0d, expected %0d (edge %0d)", n, $signed(data[15:0]), error, crossing));
+      ring_read(REG_DAC_WORD, data);
+      if (data[15:0] !== 16'(dac))
+        fail($sformatf("ref_edges pulse %0d: DAC_WORD %0d, expected %0d", n, data[15:0], dac));
+      words = u_dac.word_count;
+      while (u_dac.word_count < words + 2)
+        @(posedge poll_tick);
+      if (u_dac.word !== 16'(dac))
+        fail($sformatf("ref_edges pulse %0d: DAC received %0d, expected %0d", n, u_dac.word, dac));
+      note($sformatf("ref_edges pulse %0d: edge %0d, error %0d, DAC word %0d", n, crossing, error, dac));
+    end
+    expect_status(REF_LOCKED, 0, "ref_edges");
+  endtask
+
   // END OF RUN
   task automatic finish_run();
     int total;
@@ -1003,6 +1338,11 @@ module castine_extra_tb;
       "stream_stop_3": run_stream_stop(3);
       "sparse_words": run_sparse_words();
       "shut_sections": run_shut_sections();
+      "field_cut": run_field_cut();
+      "vin_reset": run_vin_reset();
+      "late_field": run_late_field();
+      "late_field_match": run_late_field_match();
+      "ref_edges": run_ref_edges();
       default:       fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
