@@ -3,16 +3,16 @@ castine,bench_cycles,240312
 castine,bench_input_pixels_per_cycle,1
 castine,bench_picture_end_ns,1.58002e+06
 castine,bench_picture_start_ns,1.38934e+06
-castine,cell_area_um2,659752
+castine,cell_area_um2,660572
 castine,core_area_um2,2.64666e+06
 castine,die_area_um2,6.2208e+06
-castine,excepted_endpoints,1648
+castine,excepted_endpoints,1656
 castine,exceptions,22
-castine,hold_slack_ns,0.051541
+castine,hold_slack_ns,0.097681
 castine,max_delays_ns,47.407
 castine,period_ns,7.407
-castine,power_mw,25.6673
-castine,setup_slack_ns,0.532772
-castine,synth_cells,25174
-castine,timed_endpoints,57774
-castine,wire_length_um,2.25548e+06
+castine,power_mw,23.8497
+castine,setup_slack_ns,0.43535
+castine,synth_cells,25360
+castine,timed_endpoints,57998
+castine,wire_length_um,2.23401e+06
