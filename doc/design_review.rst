@@ -132,7 +132,7 @@ give them.
      - At 1:1 each filter is bypassed with its centre tap, its multipliers and adders are
        clock-gated, and no other line store is read.
      - the power script on the sd and workload runs of the final netlist
-     - open: SD reads 47.3 % of full-load cell power on release 1.0 (power script)
+     - closed: SD reads 36.5 % of full-load cell power on release 1.1 (47.3 % on release 1.0)
    * - DR-13
      - medium
      - A line-store pair brought 272 nets to its west mouth against about 256 tracks in 80 um, and
@@ -379,7 +379,8 @@ give them.
        section on FIFO activity and a valid-qualified gate behind the vin_clk capture stage are the
        next steps.
      - the power script on the final netlist
-     - open: SD 47.3 % and idle 14.9 % of full load on release 1.0 (plan, Power budget)
+     - closed: SD 36.5 % and idle 11.2 % of full load on release 1.1, with the input section woken
+       by FIFO activity and the vin_clk gate behind the capture stage (plan, Power budget)
    * - G-5
      - medium
      - Full load runs 1080i/59.94 to 525 at 2.22:1 vertically, while the vertical limit is 2.445:1,
@@ -447,7 +448,8 @@ give them.
      - Scan shift and capture through every new gate, and capture hold at the sample gate.
      - Every new gate takes scan_en as its test enable and its enable register is a scan flop.
      - scan shift and capture checks; sign-off slack in shift and capture at the fast corner
-     - see the release record
+     - partly open: scan shift passes on release 1.1 and shift and capture hold is +0.104 ns at the
+       fast corner; the capture check's pattern leaves chain 7 without an edge (signoff/pending)
    * - P-7
      - low
      - Enable paths of the new root gates at the slow corner and hold at the fast corner; the vin_clk
@@ -455,13 +457,14 @@ give them.
        budget.
      - The vin_clk gate sits at the root beside the vin_valid pad; the budgets are signed off.
      - sign-off slack in every mode and corner
-     - see the release record
+     - closed: sign-off slack passes in every mode and corner on release 1.1 (setup +0.435 ns,
+       hold +0.098 ns)
    * - P-8
      - low
      - Budget terms did not follow from their stated basis (vin_clk gate, pad move, phase gates).
      - Terms restated in the plan's budget; the result is measured on the final layout.
      - power script on the final netlist
-     - see the release record
+     - closed: release 1.1 measures SD 36.5 % and idle 11.2 % of full load (plan, Power budget)
    * - P-9
      - low
      - The plan named the wrong pad site for core_clk, left the frame-store request flops out of the

@@ -11,10 +11,11 @@ daisy-chained register ring.
 
 These notes give what the board and system designers need. The behaviour at the ports and the
 registers is specified in the Castine-VSC interface specification, and the architecture in the
-Castine-VSC design plan. Every layout figure below names the run it comes from. Release 1.0 is
-the layout built by one ``make signoff`` of a clean checkout. Its ECO stage ran on sign-off's
-parasitics and changed no cell, since setup held its 0.15 ns margin, so the layout handed on is
-the routed one.
+Castine-VSC design plan. Every layout figure below names the run it comes from. Release 1.1
+(commit b7b8cd2) is the layout built by one ``make signoff`` of a clean checkout. Its ECO stage
+ran on sign-off's parasitics and changed no cell, since setup held its 0.15 ns margin (+0.435 ns),
+so the layout handed on is the routed one. A figure that was not measured again on release 1.1
+still names release 1.0 (commit cc9fe88), which was built the same way.
 
 The chip is not signed off. The open items are listed at the end.
 
@@ -22,7 +23,7 @@ Die and supplies
 ================
 
 * The die is 2,160 x 2,880 um, with the core from (375.36, 498.96) to (1,784.16, 2,377.62) um
-  in release 1.0. Coordinates are in um from the die's southwest corner, with north up.
+  in release 1.1. Coordinates are in um from the die's southwest corner, with north up.
 * 84 pads sit in a ring of sg13g2 I/O cells, 24 on the west and east edges and 18 on the north and
   south edges, with a bond pad of 70 x 70 um outside each pad cell. The bond pads carry every metal
   from Metal2 to TopMetal2.
@@ -36,7 +37,7 @@ Die and supplies
 Pad map
 =======
 
-The tables give the order and the bond pad centres of release 1.0, read from its final DEF. The
+The tables give the order and the bond pad centres of release 1.1, read from its final DEF. The
 order is the one that the pad script places. North and south run west to east, and east and west
 run south to north. The pads are spread evenly along each edge, so neighbouring centres
 lie about 84 um (north and south) or 93 um (west and east) apart.
@@ -321,7 +322,7 @@ A reset of one domain alone, in operation:
 The exact outcome of each reset, and of an access in the first cycles after its release, is given
 in the interface specification, section Resets.
 
-The project's reset check of release 1.0 runs the RTL, the synthesized netlist and the final
+The project's reset check of release 1.1 runs the RTL, the synthesized netlist and the final
 netlist from unknown register values for 4,000 cycles. No control output stayed unknown once the
 resets had acted.
 
@@ -329,7 +330,7 @@ I/O timing
 ==========
 
 Budgets are external delays against the clock at its pin, from the constraints of each mode. The
-slack is the worst of sign-off's timing of release 1.0 over the slow, typical and fast corners,
+slack is the worst of sign-off's timing of release 1.1 over the slow, typical and fast corners,
 taken at the endpoints whose worst path starts or ends at the port. The bist mode has the
 functional budgets and the same figures.
 
@@ -345,56 +346,61 @@ functional budgets and the same figures.
    * - vin_data, vin_valid
      - vin_clk
      - input 6.0 and 0
-     - +3.821
-     - +0.264
+     - +3.830
+     - +0.347
    * - fs_drop, fs_repeat
      - vin_clk
      - output 6.5 and 0
-     - +1.063
-     - +1.821
+     - +0.435
+     - +2.040
    * - adc_data
      - adc_clk
      - input 15.0 and 0
-     - +11.914
-     - +3.259
+     - +12.054
+     - +3.126
    * - vout_data
      - vout_clk
      - output 17.0 and 0
-     - +0.890
-     - +17.740
+     - +0.909
+     - +17.758
    * - dac_mosi, dac_cs_n
      - dac_sclk
      - output 10.0 and -10.0 (the DAC's 10 ns setup and hold)
-     - +25.410
-     - +26.745
+     - +25.406
+     - +26.736
    * - ring_din, ring_frame
      - ring_clk
      - input 50.0 and 0
-     - +47.937
-     - +0.226
+     - +47.968
+     - +0.160
    * - ring_dout
      - ring_clk
      - output 50.0 and 0
-     - +43.268
-     - +1.928
+     - +43.172
+     - +1.936
    * - every port (shift, capture)
      - its chain's clock at 40 ns
      - input and output 10.0 and 0
-     - +22.361
-     - +0.226
+     - +22.405
+     - +0.160
 
 * The reset pins are asynchronous inputs, bounded inside the chip to one core_clk period from the
   pad to their synchronizers. They need no timing relation to any clock on the board.
 * test_mode and scan_en are static in operation. scan_en changes only between shift and capture.
-* vout_data has the least setup margin, 0.890 ns at the slow corner on vout_data[1]. Its boundary
-  flops sit at the east edge of the core beside their pads, and those of vout_data[9:6] just south
-  of the keep-out. The encoder's setup time and the board's skew between vout_data and vout_clk
-  must therefore stay within the 17 ns budget.
+* fs_drop and fs_repeat have the least setup margin, 0.435 ns at the slow corner on fs_drop. Their
+  boundary flops sit in the southwest corner of the core beside their pads. The frame store's
+  setup time and the board's skew between these outputs and vin_clk must therefore stay within
+  the 6.5 ns budget.
+* vout_data follows with 0.909 ns at the slow corner on vout_data[1]. Its boundary flops sit at the
+  east edge of the core beside their pads, and those of vout_data[9:6] just south of the keep-out.
+  The encoder's setup time and the board's skew between vout_data and vout_clk must stay within
+  the 17 ns budget.
 * A word reaches the vout_data pads 3 core cycles after the count of the output timing generator,
-  as the project's output latency check measured it in the RTL at four timing references.
+  as the project's output latency check of release 1.1 measured it in the RTL at four timing
+  references.
 
 The registers at the ports of each clock are clocked almost together. Sign-off's clock check of
-release 1.0 gives, for each clock, the largest difference between one port register's clock
+release 1.1 gives, for each clock, the largest difference between one port register's clock
 arrival and the mean of them all (ns):
 
 .. list-table::
@@ -407,30 +413,30 @@ arrival and the mean of them all (ns):
      - typical
      - fast
    * - vin_clk (func, bist)
-     - 23
-     - 0.077
-     - 0.048
-     - 0.031
+     - 24
+     - 0.040
+     - 0.022
+     - 0.028
    * - clk27 (func, bist)
      - 20
-     - 0.026
-     - 0.019
-     - 0.015
+     - 0.017
+     - 0.014
+     - 0.013
    * - spi_clk (func, bist)
      - 2
-     - 0.000
-     - 0.000
-     - 0.000
+     - 0.002
+     - 0.001
+     - 0.001
    * - ring_clk (func, bist)
      - 3
-     - 0.027
-     - 0.030
-     - 0.030
+     - 0.005
+     - 0.007
+     - 0.011
    * - core_clk (shift, capture)
      - 28
-     - 0.194
-     - 0.144
-     - 0.105
+     - 0.202
+     - 0.117
+     - 0.070
 
 Power and IR drop
 =================
@@ -441,7 +447,7 @@ specification's limit is a static drop of 2 % per rail at 1.25 times full-load p
 full load. The chip is one level, so the whole budget belongs to its own grid.
 
 The table gives the power at the typical corner (1.20 V, 25 C) and the static drop of release
-1.0, from ``make power-report``. The power is computed from the simulated activity alone, as in
+1.1, from ``make power-report``. The power is computed from the simulated activity alone, as in
 the project's power check. No clock is defined for it, so the clock trees and clock gates count
 as combinational cells. The grid carries the cells and SRAMs. The pads are left out of the drop,
 as in sign-off, since their output drivers run from IOVDD. Figures marked with an asterisk rest on
@@ -461,72 +467,73 @@ the SRAMs' own Liberty power and are estimates.
      - VDD drop*
      - VSS drop*
    * - full load
-     - 7.354
-     - 8.936
-     - 16.290
+     - 6.362
+     - 8.081
+     - 14.443
      - 0.475
-     - 11.069
-     - 27.834
-     - 0.148 % (1.77 mV)
-     - 0.122 % (1.47 mV)
+     - 11.075
+     - 25.993
+     - 0.192 % (2.30 mV)
+     - 0.121 % (1.45 mV)
    * - full load x 1.25
      -
      -
-     - 20.363
+     - 18.053
      - 0.594
      -
      -
-     - 0.184 % (2.21 mV)
-     - 0.152 % (1.83 mV)
+     - 0.239 % (2.87 mV)
+     - 0.152 % (1.82 mV)
    * - SD
-     - 3.690
-     - 4.014
-     - 7.704
+     - 2.273
+     - 2.994
+     - 5.266
      - 0.173
-     - 11.376
-     - 19.253
-     - 0.094 % (1.13 mV)
-     - 0.071 % (0.86 mV)
-   * - idle
-     - 0.865
-     - 1.557
-     - 2.422
-     - 0.002
-     - 8.382
-     - 10.807
+     - 11.379
+     - 16.818
+     - 0.074 % (0.89 mV)
      - 0.064 % (0.77 mV)
-     - 0.050 % (0.60 mV)
+   * - idle
+     - 0.574
+     - 1.042
+     - 1.616
+     - 0.002
+     - 8.385
+     - 10.002
+     - 0.048 % (0.57 mV)
+     - 0.039 % (0.46 mV)
 
 Full load is the bench run ``+test=workload`` (HD noise, 1080i/59.94 to 525 at 3:1 horizontally
 and 2.22:1 vertically), SD is ``+test=sd`` (SD 525 at 1:1) and idle is ``+test=idle`` (input lost,
 black output, reference locked). The activity of each comes from a simulation of the final netlist
 over its picture window (190.7 us for full load and SD, 749.9 us for idle).
 
-* Sign-off gives the drop at full load only, from its own run of the workload. Its first run of
-  release 1.0 gave no drop, since its power check failed on the ring clock's period in the
-  workload, so the figures are those of its second run on the same layout:
-  1.76 mV (0.147 %) on VDD at (625.7, 2,053.1) um and 1.46 mV (0.122 %) on VSS at
-  (873.1, 1,701.3) um, at 16.70 mW on the grid. Our report feeds each rail at the TopMetal2
+* Sign-off gives the drop at full load only, from its own run of the workload. On release 1.1 it
+  gives 2.29 mV (0.191 %) on VDD at (1,429.0, 2,053.0) um and 1.45 mV (0.121 %) on VSS at
+  (972.2, 1,700.6) um, at 14.87 mW on the grid. Our report feeds each rail at the TopMetal2
   squares of its five bond pads, with the kit's layer resistances and the activity of the
-  project's power check. Its full-load drop is within 0.7 % of sign-off's (both at the solver's
-  three digits), and its grid power of 16.77 mW within 0.4 %.
-* The worst drop at full load lies far from the keep-out. On VDD it is at (612.5, 2,052.5) um,
-  beside the west edge of the SRAM column and 1,216 um from the core's northeast corner, which is
-  the keep-out's outer corner. On VSS it is at (875.0, 1,701.0) um, 1,133 um from that corner. In
-  SD and at idle the VDD peak moves to (1,433.3, 1,289.0) um and the VSS peak to
-  (1,257.1, 687.7) um.
+  project's power check. Its full-load drop is within 0.5 % of sign-off's (both at the solver's
+  three digits), and its grid power of 14.92 mW within 0.3 %.
+* In release 1.1 the worst drop at full load on VDD lies near the keep-out. It is at
+  (1,421.3, 2,052.5) um, beside the east edge of the SRAM column at the north end of coef_y,
+  487 um from the core's northeast corner (the keep-out's outer corner) and 92 um from the
+  keep-out's southwest corner. In release 1.0 it lay at the mirrored place beside the west edge
+  of the column. On VSS it is at (966.7, 1,701.0) um, in the channel between line2 and line3,
+  1,061 um from the core's northeast corner. In SD and at idle the VDD peak moves to
+  (1,421.3, 1,175.6) um and the VSS peak to (1,421.3, 1,171.8) um, both beside the east edge of
+  the column at the south end of line0.
 * The eleven SRAMs switch on the same core_clk edges at full load. Their Liberty gives 0.475 mW
-  together, 0.164 mW of it in coef_y, which is under 3 % of the grid's 16.77 mW, so they do not
-  set the static drop. The drop at those edges is dynamic and was not analysed.
-* Sign-off's second run gives 8.97 mW for the pads in release 1.0, and so does the project's
-  power check, which reads the netlist without the bond pads. Our report reads the layout, so each
-  output also drives the extracted 1.64 pF of its bond pad and wire beside the board's 5 pF, and
-  it gives 11.07 mW.
-* At idle the cells draw 14.9 % of full-load cell power and meet the specification's 15 % with
-  0.1 % to spare. In SD they draw 47.3 %, against the specification's 40 %. The design plan gives
-  the power of each clock subtree in its section Power budget.
-* 94.8 % of the 5,526 flops sit behind a clock gate, and the project's SRAM check saw no SRAM
-  enable or clock edge off an access in the three workloads (release 1.0).
+  together, 0.164 mW of it in coef_y, which is 3.2 % of the grid's 14.92 mW. The drop at those
+  edges is dynamic and was not analysed.
+* Sign-off gives 8.98 mW for the pads in release 1.1, and so does the project's power check,
+  which reads the netlist without the bond pads. Our report reads the layout, so each output also
+  drives the extracted 1.64 pF of its bond pad and wire beside the board's 5 pF, and it gives
+  11.08 mW.
+* At idle the cells draw 11.2 % and in SD 36.5 % of full-load cell power, so both meet the
+  specification's limits of 15 % and 40 %. The design plan gives the power of each clock subtree
+  in its section Power budget.
+* 97.8 % of the 5,543 flops sit behind a clock gate, and the project's SRAM check saw no SRAM
+  enable or clock edge off an access in the three workloads (release 1.1).
 
 ``make power-report`` also draws an IR map of VDD at full load (PNG, one pixel for 8 um, blue for
 the least and red for the most drop at the cell supply pins, with the core, the keep-out and the
@@ -540,33 +547,36 @@ In operation test_mode and scan_en are tied low.
 * For scan the tester sets test_mode = 1, holds the three reset pins high and drives core_clk,
   vin_clk and ring_clk at 25 MHz. With scan_en = 1 the ten chains shift from scan_in[9:0] on
   vin_data[9:0] to scan_out[9:0] on vout_data[9:0], chains 0 to 7 on core_clk, chain 8 on vin_clk
-  and chain 9 on ring_clk. One cycle with scan_en = 0 captures. In release 1.0 chains 0 to 7 hold
-  608 flops each, chain 8 holds 541 and chain 9 holds 100, so 5,505 in all. The project's scan
-  checks on its final netlist shifted through all ten chains, and in one capture cycle every flop
-  took the value on its D pin or held with its clock gated.
+  and chain 9 on ring_clk. One cycle with scan_en = 0 captures. In release 1.1 chains 0 to 6 hold
+  610 flops each, chain 7 holds 603, chain 8 holds 549 and chain 9 holds 100, so 5,522 in all.
+  The project's scan shift check on its final netlist shifted through all ten chains. In its scan
+  capture check every flop took the value on its D pin or held with its clock gated, with no
+  mismatch and no unknown value, but the check failed because no flop of chain 7 was clocked at the
+  capture edge (all 603 held behind their gates), so capture is not shown on that chain.
 * Memory BIST runs in functional mode at 135 MHz and is driven through the ring. A write of 1 to
   BIST_CONTROL (0x28) starts March C- on all eleven SRAMs in parallel, which takes 2,560 core
   cycles (19 us) for the 256-word macros. STATUS (0x10) shows bist_busy (bit 5) during the run and
   bist_done (bit 6) after it, and BIST_RESULT (0x29) holds a fail bit per SRAM. A running picture
   is blanked from the next field first. The run overwrites the coefficient SRAMs, so coef_invalid
   is set and the coefficients must be loaded again. The project's BIST check on the final netlist
-  of release 1.0 passed on all eleven SRAMs, and a fault planted in the read data of line2 or of
+  of release 1.1 passed on all eleven SRAMs, and a fault planted in the read data of line2 or of
   coef_v failed that SRAM alone.
 
 Keep-out
 ========
 
 The core's northeast corner holds a square keep-out for the process monitor and fuse bank of the
-next revision. In release 1.0 it runs from (1,502.40, 2,095.86) to (1,784.16, 2,377.62) um,
+next revision. In release 1.1 it runs from (1,502.40, 2,095.86) to (1,784.16, 2,377.62) um,
 281.76 um on a side (a fifth of the core's width). It has no rows and no cells, and only the
 TopMetal1 and TopMetal2 straps of the grid cross it. The database and DEF of the layout handed
 on (6_final.odb and 6_final.def in the flow folder of the build) hold the square as a placement
 blockage and as routing blockages on Metal1 to Metal5, which the DEF lists under BLOCKAGES and the
-GDS does not draw. The DEF of release 1.0 was written without the routing blockages. The four pad
-sites nearest the corner on each of the north and east edges carry signals (ring_clk,
-ring_frame, ring_din, ring_dout and vout_data[9:6]). The nearest core supply pads are vdd_e0 and
-vss_e0 at y = 1,393 and 1,486 um on the east edge and vdd_n0 and vss_n0 at x = 785 and 869 um on
-the north edge. A block placed in the square would take its supply from the straps above it.
+GDS does not draw. The DEF of release 1.1 holds all six blockages, while that of release 1.0 was
+written without the routing blockages. The four pad sites nearest the corner on each of the north
+and east edges carry signals (ring_clk, ring_frame, ring_din, ring_dout and vout_data[9:6]). The
+nearest core supply pads are vdd_e0 and vss_e0 at y = 1,393 and 1,486 um on the east edge and
+vdd_n0 and vss_n0 at x = 785 and 869 um on the north edge. A block placed in the square would
+take its supply from the straps above it.
 
 Hand-off views
 ==============
@@ -604,11 +614,11 @@ folder. They are built, never committed.
 Open items
 ==========
 
-* The chip is not signed off. Sign-off's own checks pass on release 1.0 (SIGNOFF PASS, 29 checks,
-  under the release bar too), and the project's power script misses the SD limit.
-* SD power is 47.3 % of full-load cell power (7.70 of 16.29 mW) in release 1.0, against the
-  specification's 40 %. Idle power is 14.9 % (2.42 mW) and meets its limit of 15 % with 0.1 % to
-  spare.
+* The chip is not signed off. Sign-off's own checks pass on release 1.1 (SIGNOFF PASS, 30
+  checks), but ``make signoff`` failed on the project's scan capture check, which saw no flop of
+  chain 7 clocked at the capture edge. Capture on that chain is therefore not shown.
+* The kit's extra DRC rules, which sign-off leaves out at this size, were not run on release 1.1.
+  Release 1.0 passed them.
 * Every SRAM power figure, and each total and drop that includes it, is an estimate from the SRAMs'
   own Liberty.
 * The drop is static. The dynamic drop at the edges where the eleven SRAMs switch together, and the

@@ -523,19 +523,98 @@ does not flip the result.
      - -0.10
      - -0.10
      - -0.10
-   * - budget
+   * - first budget
      - 15.39
      - 5.55 (36.1 %)
      - 1.98 (12.9 %)
+   * - one-bit flags and pulses on the trunk under shared event gates (about 45 flops into 9
+       gates, 13 uW a flop and its share of the trunk, saved nine times in ten)
+     - -0.30
+     - -0.30
+     - -0.30
+   * - elastic gate opened by the vertical filter's output instead of the scaler's enable (open
+       in about a quarter of cycles at full load instead of 94 %, unchanged at SD)
+     - -0.70
+     - 0.00
+     - 0.00
+   * - vin_data capture flops behind a gate enabled by vin_valid (20 flops and their branch at
+       five edges in six at SD)
+     - 0.00
+     - -0.10
+     - 0.00
+   * - output fetch's word register and the scaler's input register below the root gates that
+       pass their events (nine gates off the trunk)
+     - -0.10
+     - -0.10
+     - -0.10
+   * - revised budget
+     - 14.29
+     - 5.05 (35.3 %)
+     - 1.58 (11.1 %)
 
-The margins on paper are 3.9 % of F at SD and 2.1 % of F in idle. The SD figure is the tighter
-one, a tenth short of the 36 % aim: it rests on the input section's duty, which follows the frame
-store's burst of each SD line at the full vin_clk rate (a sixth of vin_clk cycles, 16 % of core
-cycles), and on the vin_clk gate. The phase-gate term is taken at half of what 90 sinks at
-10 uW, saved four cycles in five, would give (0.72 mW), since the tree builder will not free every
-sink from the trunk. Terms that idle shares lower both ratios, but the PLL and input terms lower
-full load alone and raise idle's ratio by about 0.3 %.
-The measured result of release 1.1 is given under Layout results.
+The first budget, written before any layout, missed the 36 % aim at SD by a tenth. It rested on
+the input section's duty, which follows the frame store's burst of each SD line at the full vin_clk
+rate (a sixth of vin_clk cycles, 16 % of core cycles), on the vin_clk gate, and on a phase-gate
+term taken at half of what 90 sinks at 10 uW, saved four cycles in five, would give (0.72 mW). The
+last four rows were added from the breakdowns of the first two trial layouts (run record "Power
+recovery for release 1.1"), and the revised budget reaches both aims, with 4.7 % of F to spare at
+SD and 3.9 % in idle. The pad term did not come: the pad went back to its old site (Trees). Terms
+that idle shares lower both ratios, but the PLL, input and elastic terms lower full load alone and
+raise idle's ratio.
+
+Release 1.1 measures as follows, by the power script and the breakdown on its final netlist (mW,
+typical corner; a subtree counts its buffers, gates and flops, not its combinational logic):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - part
+     - full load
+     - SD
+     - idle
+   * - core_clk trunk (58 cells, always running)
+     - 0.76 (1.15)
+     - 0.76 (1.15)
+     - 0.76 (1.15)
+   * - input root gate's subtree
+     - 1.18 (1.27)
+     - 0.20 (1.12)
+     - 0.00 (0.00)
+   * - scaler root gate's subtree
+     - 7.10 (6.83)
+     - 1.52 (1.47)
+     - 0.00 (0.00)
+   * - elastic root gate's subtree
+     - 0.41 (1.14)
+     - 0.48 (0.45)
+     - 0.00 (0.00)
+   * - register file and BIST subtrees
+     - 0.01 (0.01)
+     - 0.01 (0.01)
+     - 0.00 (0.00)
+   * - phase and loop gates' subtrees (vout, reference path)
+     - 0.30 (new)
+     - 0.30 (new)
+     - 0.26 (new)
+   * - vin_clk tree and every flop on it, the FIFO's entries included
+     - 1.66 (1.73)
+     - 0.66 (1.14)
+     - 0.00 (0.00)
+   * - always-running flops and gates, the clk27, spi_clk and ring_clk trees, and every section's
+       combinational logic
+     - 3.03 (4.16)
+     - 1.33 (2.36)
+     - 0.59 (1.27)
+   * - total
+     - 14.44 (16.29)
+     - 5.27, 36.5 % (7.70, 47.3 %)
+     - 1.62, 11.2 % (2.42, 14.9 %)
+
+Release 1.0's figures are in parentheses, with the FIFO's entries counted on vin_clk (the table
+of release 1.0 above left them with the other flops). SD has 3.5 % of full load to spare and idle
+3.8 %. SD stays 0.5 % above the 36 % aim, because the elastic gate's new enable took 0.7 mW off
+full load alone: at SD its subtree still runs for the frame store's paced writes and vout's reads.
 
 Trees
 -----
@@ -1032,8 +1111,8 @@ Sign-off names
 Layout results
 ==============
 
-The figures are those of release 1.0, from one ``make signoff`` of a clean checkout (run record
-"Release 1.0"). Worst slack from the sign-off timing with extracted parasitics (ns):
+The figures are those of release 1.1, from one ``make signoff`` of a clean checkout (run record
+"Release 1.1"). Worst slack from the sign-off timing with extracted parasitics (ns):
 
 .. list-table::
    :header-rows: 1
@@ -1044,26 +1123,21 @@ The figures are those of release 1.0, from one ``make signoff`` of a clean check
      - typ_1p20V_25C
      - fast_1p32V_m40C
    * - setup, func and bist
-     - +0.533
-     - +1.091
-     - +1.139
+     - +0.435
+     - +1.098
+     - +1.140
    * - setup, shift and capture
-     - +17.77
-     - +18.58
-     - +19.01
+     - +17.69
+     - +18.50
+     - +18.92
    * - hold, func and bist
-     - +0.192
-     - +0.144
-     - +0.103
+     - +0.174
+     - +0.128
+     - +0.098
    * - hold, shift and capture
-     - +0.192
-     - +0.144
-     - +0.052
-
-vout_data keeps 0.89 ns of slack against vout_clk inside its 17 ns budget at the slow corner. The
-worst hold path in shift and capture runs from a clk27-clocked ADC sample register into the core
-(``adc_sample[1]`` to ``vs_sof``), and in func from a coefficient write register into coef_y's
-read data through its scan input.
+     - +0.301
+     - +0.178
+     - +0.104
 
 .. list-table::
    :header-rows: 1
@@ -1072,18 +1146,20 @@ read data through its scan input.
    * - item
      - result
    * - cells after synthesis
-     - 25,174 (24,528 logic cells)
+     - 25,360
    * - cells after placement
-     - 37,327, with the clock trees, hold buffers, repair and scan; 659,752 um2, 58.8 % of the
+     - 37,175, with the clock trees, hold buffers, repair and scan; 660,572 um2, 58.8 % of the
        core with the SRAMs
    * - flops
-     - 5,526, of which 94.8 % behind a clock gate
+     - 5,543, of which 97.8 % behind a clock gate
    * - global route
-     - no overflow
+     - no overflow in the final congestion report; after the repair's incremental routes three
+       gcell edges one track over the reserve, with free tracks
    * - detailed route
-     - no violation, no antenna violation, 2,255 mm of wire and 270,688 vias
+     - no violation, no antenna violation, 2,234 mm of wire and 269,676 vias
    * - clock trees
-     - core_clk latency 2.50 ns at the slow corner, clock slew at most 67 ps at the typical corner
+     - largest mean clock arrival 3.41 ns (clk27) at the slow corner; the always-running core_clk
+       trunk has 58 cells
    * - DRC and LVS
      - no marker in the kit's deck (591 rules and density), LVS clean
    * - ECO stage

@@ -101,6 +101,51 @@ extraction. The records of the runs that decided something stand beside this tab
      - 0
      - 0
      - 659,752 um2 (37,327 cells)
+   * - p6
+     - sealed GDS (sign-off slack), power script
+     - commit e42ab43
+     - +0.732
+     - 0
+     - +0.021
+     - 7 edges
+     - not run (router 0)
+     - 653,707 um2 (36,490 cells)
+   * - p7
+     - sealed GDS (sign-off slack), power script
+     - commit 2652489
+     - +0.662
+     - 0
+     - +0.017
+     - 1 edge
+     - not run (router 0)
+     - 652,598 um2 (36,169 cells)
+   * - p9
+     - sealed GDS (sign-off slack)
+     - commit 22f65ef
+     - +0.742
+     - 0
+     - +0.076
+     - 16 edges
+     - not run (router 0)
+     - 656,078 um2 (36,364 cells)
+   * - p12
+     - sealed GDS, whole sign-off run with --record (SIGNOFF PASS), power script
+     - commit da163d6
+     - +0.435
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 660,572 um2 (37,175 cells)
+   * - release 1.1
+     - make signoff of a clean checkout with the lock, ECO stage included (SIGNOFF PASS)
+     - commit b7b8cd2
+     - +0.435
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 660,572 um2 (37,175 cells)
 
 (1) The kit's density rules fail without Activ and GatPoly fill, and a row of faults lies along
 y = 2125 um. The record of the first whole sign-off run gives the details.
