@@ -4,44 +4,48 @@ Castine-VSC is a genlocked HD-to-SD down-converting video scaler, built as a ful
 SG13G2. It takes 1080i or SD 4:2:2 10-bit video from a frame store, scales it down with 64-phase
 polyphase filters (6 taps horizontally, 4 vertically) and sends a 525- or 625-line BT.656 picture
 to an SD encoder, with the output raster locked to house reference through an external VCXO. The
-core runs at 135 MHz and holds 25,174 standard cells after synthesis (37,327 after layout) and 11
+core runs at 135 MHz and holds 25,360 standard cells after synthesis (37,175 after layout) and 11
 SRAMs inside an 84-pad ring on a 2,160 x 2,880 um die. The design is described in the Castine-VSC
 design plan, its ports and registers in the Castine-VSC interface specification, and its use on a
 board in the Castine-VSC integration notes, all in doc/.
 
 ![Layout after routing](runs/castine_final.png)
 
-**Release 1.0 is commit cc9fe88. Status: not signed off.** One `make signoff` of a clean checkout
-of that commit ends with SIGNOFF PASS from the sign-off command (29 checks passed), and so does
-`signoff run --release` on its build, but the project's own power script misses the SD limit
-(47.3 % of full-load cell power against 40 %), which stands in signoff/pending with its cause. Every other target is met. The figures below come from
-that run (run record "Release 1.0").
+**Release 1.1 is commit b7b8cd2. Status: not signed off.** One `make signoff` of a clean checkout
+of that commit, beside the locked specification files so that the lock check runs, ends with
+SIGNOFF PASS from the sign-off command (30 checks passed, the lock check among them), and the own
+checks pass but for scan capture (below). `signoff run --release` on its build ends SIGNOFF FAIL
+(29 passed, mutants failed): at the release bar only the design's own testbench counts for
+mutants, and the locked testbench, which this release may not change, catches 24 of the 30 mutants
+drawn from the 1.1 RTL (80 %, bar 85 %). Both misses stand in signoff/pending as the project's own
+rows. The SD power target that release 1.0 missed is met, and CI (`.ci/run`) passed on the
+release commit in 21 minutes. The figures below come from that run (run record "Release 1.1"),
+with release 1.0 (commit cc9fe88) for comparison.
 
 ## Targets and results
 
-| target | specification | measured | run | status |
-|---|---|---|---|---|
-| core clock | 135 MHz (7.407 ns), setup at slow 1.08 V 125 C with OCV, 0.22 ns uncertainty | setup slack +0.533 ns, before and after the ECO stage (which changed nothing) | sign-off | met |
-| hold | slow and fast corners, 50 ps uncertainty | +0.052 ns at the fast corner in shift and capture, +0.103 ns in func and bist | sign-off | met |
-| throughput | at least 1.0 input pixel per core cycle | 1.0 | bench `+test=rate` | met |
-| cells | about 32,000 standard cells, 11 SRAMs (planned 25,500 after synthesis at 6 taps, the most the specification allows) | 25,174 after synthesis, 37,327 placed; 11 SRAMs, 84 pads | sign-off | as planned |
-| die | at most 6,220,800 um2 (2,160 x 2,880 um) | 6,220,800 um2, core 1,408.8 x 1,878.7 um | sign-off | met |
-| utilization | start at 53 % | 58.8 % placed (the SRAM column sets the core) | sign-off | as designed |
-| clock gating | at least 90 % of flops behind a gate | 94.8 % (of 5,526) | own check | met |
-| idle power | at most 15 % of full-load cell power | 14.9 % (2.42 of 16.29 mW) | own check | met, 0.1 % to spare |
-| SD power | at most 40 % of full-load cell power | 47.3 % (7.70 mW) | own check | open |
-| SRAM enables | only on access cycles, in each workload | no enable or clock edge off an access in 3 workloads | own check | met |
-| static IR drop | 2 % per rail at 1.25 x full load | 0.147 % on VDD and 0.122 % on VSS at full load; 0.184 % and 0.152 % at 1.25 x (estimates on the SRAMs' Liberty power) | sign-off, own report | met |
-| output latency | at most 6 core cycles | 3 | own check | met |
-| BIST | simulated on the final netlist | March C- passes on all 11 SRAMs; a planted fault fails its SRAM alone | own check, sign-off gatesim | met |
-| scan | chains flushed on the final netlist | 10 chains, 5,505 flops, shift and one capture cycle | own checks | met |
-| reset | no control output unknown after reset | none, on RTL and both netlists | own check | met |
-| global route | no overflow before detailed routing | 0 | layout | met |
-| DRC | kit deck, no waiver | 0 markers (591 rules and density) | sign-off | met |
-| LVS | clean | 23 of 23 items pass | sign-off | met |
-| coverage | 90 % of lines and branches | 97.1 % lines, 94.7 % branches | sign-off | met |
-| mutants | 85 % of all, 70 % in control logic | 86.7 % (26 of 30), 75 % (15 of 20) | sign-off | met |
-
+| target | specification | release 1.1 | release 1.0 | run | status |
+|---|---|---|---|---|---|
+| core clock | 135 MHz (7.407 ns), setup at slow 1.08 V 125 C with OCV, 0.22 ns uncertainty | setup slack +0.435 ns, before and after the ECO stage (which changed nothing) | +0.533 ns | sign-off | met |
+| hold | slow and fast corners, 50 ps uncertainty | +0.098 ns at the fast corner in func and bist, +0.104 ns in shift and capture | +0.052 ns | sign-off | met |
+| throughput | at least 1.0 input pixel per core cycle | 1.0 | 1.0 | bench `+test=rate` | met |
+| cells | about 32,000 standard cells, 11 SRAMs (planned 25,500 after synthesis at 6 taps) | 25,360 after synthesis, 37,175 placed; 11 SRAMs, 84 pads | 25,174 and 37,327 | sign-off | as planned |
+| die | at most 6,220,800 um2 (2,160 x 2,880 um) | 6,220,800 um2, core 1,408.8 x 1,878.7 um | same | sign-off | met |
+| utilization | start at 53 % | 58.8 % placed (the SRAM column sets the core) | 58.8 % | sign-off | as designed |
+| clock gating | at least 90 % of flops behind a gate | 97.8 % of 5,543 | 94.8 % of 5,526 | own check | met |
+| idle power | at most 15 % of full-load cell power | 11.2 % (1.62 of 14.44 mW) | 14.9 % (2.42 of 16.29 mW) | own check | met |
+| SD power | at most 40 % of full-load cell power | 36.5 % (5.27 mW) | 47.3 % (7.70 mW) | own check | met |
+| SRAM enables | only on access cycles, in each workload | no enable or clock edge off an access in 3 workloads | same | own check | met |
+| static IR drop | 2 % per rail at 1.25 x full load | 0.191 % on VDD and 0.121 % on VSS at full load (sign-off); 0.239 % and 0.152 % at 1.25 x (own report, SRAMs on their Liberty power) | 0.147 % and 0.122 %; 0.184 % and 0.152 % at 1.25 x | sign-off, own report | met |
+| output latency | at most 6 core cycles | 3 | 3 | own check | met |
+| BIST | simulated on the final netlist | March C- passes on all 11 SRAMs; a planted fault fails its SRAM alone | same | own check, sign-off gatesim | met |
+| scan | chains flushed on the final netlist | 10 chains, 5,522 flops; shift passes, and one capture cycle leaves chain 7 without an edge | 10 chains, 5,505 flops | own checks | shift met, capture check open |
+| reset | no control output unknown after reset | none, on RTL and both netlists | same | own check | met |
+| global route | no overflow before detailed routing | 0 in the final congestion report | 0 | layout | met |
+| DRC | kit deck, no waiver | 0 markers (591 rules and density) | 0 markers | sign-off | met |
+| LVS | clean | 23 of 23 items pass | 23 of 23 | sign-off | met |
+| coverage | 90 % of lines and branches | 97.4 % lines, 95.5 % branches (96.6 % and 94.4 % by the locked bench alone) | 97.1 % and 94.7 % | sign-off | met |
+| mutants | 85 % of all, 70 % in control logic | 86.7 % (26 of 30), 80 % (16 of 20) in the whole run; 80 % and 70 % by the locked bench alone | 86.7 % and 75 % | sign-off | met in the whole run, missed at the release bar |
 
 ## What is closed and what is open
 
@@ -50,51 +54,62 @@ review case or a failing test) in its commit.
 
 Closed:
 
-- The whole RTL at full size with all eleven SRAMs and the 84-pad ring, and a self-checking bench
-  of twelve runs that pass on the RTL and, in sign-off's gatesim, on the synthesized and final
-  netlists from random and all-ones starts.
-- Clock gating reworked from a power breakdown of the earlier layout (run record "Power breakdown
-  and the gating rework"): root gates for the input, scaler and elastic sections opened by each
-  section's real work, gates above the filter stages that stay shut in bypass, and up to 32 flops
-  behind an inferred gate. On the old bench window full-load cell power fell from 13.3 to 8.9 mW
-  (trial layout p5). With the steady-state window of release 1.0, idle is 14.9 % of full load
-  (40.0 % on r5) and SD 47.3 % (93.2 %).
-- Routing, DRC and setup at their causes (run record "Routing, NW.b1 and setup at their causes"):
-  no global-route overflow, no DRC marker, and setup met before the ECO stage, which ran and changed
-  nothing.
-- Review cases of three reviews of the plan and one of the gating rework (Castine-VSC design
-  review), each with its test or run; the open ones are listed there with their reasons.
+- The whole RTL at full size with all eleven SRAMs and the 84-pad ring, with the locked
+  testbench of twelve runs and an extra bench of ten runs beside it (loss and regain of the input,
+  the first and last lines of both fields, streams that stop inside a row, sparse words, sections
+  shut during coefficient loading and BIST, field cuts, a late field and the reference path's edge
+  arithmetic). Both pass on the RTL, and the locked one in sign-off's gatesim on the synthesized
+  and final netlists from random and all-ones starts.
+- Power recovered for release 1.1 (run record "Power recovery for release 1.1", plan sections
+  Gates and Power budget): the input section woken by its write side, a vin_clk gate behind the
+  capture stage, phase gates for vout and the reference path, shared event gates for the flags
+  that run in idle, and the elastic gate opened by the vertical filter's output. SD fell from
+  47.3 % to 36.5 % of full load and idle from 14.9 % to 11.2 %, and full load from 16.29 to
+  14.44 mW.
+- A fifth review of the changed gating (cases P-1 to P-9 of the Castine-VSC design review), with
+  its cases covered by runs or listed; DR-3, DR-8 and DR-12 closed.
+- The interface specification now gives the outcome of INPUT_DROPPED for a field with no request
+  during BIST, of LINE_OVERRUN at a field start with lines still due, and of the point at which a
+  raster register write takes effect, and says which words count as dropped while the input is
+  lost.
+- The ECO stage times the ports as sign-off does, and the handed-off database and DEF keep the
+  keep-out's placement and routing blockages (integration notes, Keep-out).
 - Crossings, constraints, electrical rules, routing, antennas, the grid, LVS, DRC, coverage and
-  mutants in sign-off; clock gating, SRAM enables, reset, scan shift and capture, BIST with planted
-  faults, output latency and clock trees in the own checks.
+  mutants in sign-off's whole run; clock gating, SRAM enables, reset, scan shift and capture, BIST
+  with planted faults, output latency, clock trees and the power ratios in the own checks.
 - Equivalence of the netlists with the RTL. Sign-off compares them in functional mode (scan_en and
   test_mode low). It proves the final netlist equal to the synthesized one at every compare point,
-  and the synthesized netlist equal to the RTL at all but 328 of 19,699 compare points. Those 328
-  it compares in 64 random runs of 20,000 cycles, with no difference. They are the next states of
-  the product registers of the three filters (96 luma, 96 chroma and 136 vertical bits). The
-  project's equivalence proof (`make equiv`) proves that the synthesized netlist in every mode,
-  and the placed netlist in functional mode, can replace the RTL: from any power-up state each acts
-  at the 18 outputs and the 3,090 SRAM input pins as the RTL does from some power-up state. Its
-  registers are matched freely rather than one to one, so it covers the 328 products only through
-  what reaches those pins and gives no verdict on each product register. It passed in CI on commit
-  f32a9bb, whose synthesized netlist and placement are those of release 1.0, byte for byte.
-- Hand-off: power and IR drop for the three workloads, integration notes and `make views`.
+  and the synthesized netlist equal to the RTL at all but 328 of 19,750 compare points. Those it
+  compares in 64 random runs of 20,000 cycles, with no difference. They are the next states of
+  the product registers of the three filters. The project's equivalence proof (`make equiv`)
+  proves that the synthesized netlist in every mode, and the placed netlist in functional mode, can
+  replace the RTL at the 18 outputs and the SRAM input pins, with registers matched freely, so it
+  covers those product registers only through what reaches the pins.
 
 Open:
 
-- SD power at 47.3 % of full load against 40 % (signoff/pending). At SD the input section and the
-  vin_clk tree run as at full load, and the always-running trunk, vout and reference path draw
-  about 2.3 mW in every workload. The three attempts are recorded in the run records of the power
-  breakdown and of routing, NW.b1 and setup.
-- Sign-off's own checks all pass on release 1.0, under the release bar too (SIGNOFF PASS, 29
-  checks); the chip is not signed off only because of the SD power ratio above.
-- The twelve bench runs take about 50 s in Verilator, over sign-off's 40 s guide; bist and
-  reset_vin each need a second output field.
+- Mutants at the release bar (signoff/pending, own row): the locked testbench alone catches 24 of
+  30 on the 1.1 RTL. The whole run, with the extra bench, catches 26 of 30 and 15 of 20. The 1.1
+  RTL drew two survivors that release 1.0's did not: the slicer divider's remainder, which the
+  extra bench's ref_edges catches, and scan_en stuck at 0 at its pad, which shows only through the
+  clock gates' test pins. The other four survivors are release 1.0's.
+- Scan capture (own check, signoff/pending): in the one capture cycle that the check simulates on
+  the final netlist, chain 7 gets no capture edge. Its 603 flops are the horizontal filters' and
+  windows', all below the scaler's root gate, and the check's pattern loads that gate's enable
+  register with 0. Every flop of the ten chains captured the value the netlist gives (no mismatch,
+  no unknown), and the other nine chains had flops that changed. Release 1.0's stitching mixed
+  those flops with others.
+- A late field of the matching parity, answered three lines after its output field's first picture
+  line, gives elastic overruns and a drop and leaves the next field black, where the interface
+  specification gives underruns only. The extra bench's late_field_match shows it on this RTL and
+  on release 1.0's, and stays in as a listed miss (tests/extra/misses).
+- Review case P-3: a reset passed to the other side of a crossing asserts asynchronously into
+  core_clk logic, so a ring write or pixel caught at the assertion edge can be half applied.
+- SD power stands 0.5 % above the plan's 36 % aim (inside the 40 % limit by 3.5 %).
+- The locked bench's twelve runs take about 50 to 60 s in Verilator and the extra bench's ten
+  about 180 s, over sign-off's 40 s guide; the mutant check takes about 35 minutes.
 - Sign-off's comparison of the synthesized netlist with the RTL rests on random simulation, not on
-  a proof, for the 328 product registers of the filters (see Closed above).
-- Mutant survivors that the ports cannot show under the specification are listed in the run
-  record of release 1.0.
-
+  a proof, for the filters' product registers (see Closed above).
 
 ## Building and testing
 
@@ -102,8 +117,10 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutants checks, the reference
-model's own tests, synthesis and the flow through placement, the project's equivalence proofs of
+It runs the sign-off command's lock, design, bench, coverage and mutants checks (the last two
+with the extra bench), the reference model's own tests, every run of the extra bench in the
+project's simulator (a run listed in tests/extra/misses is reported and fails the step only once
+it passes), synthesis and the flow through placement, the project's equivalence proofs of
 the synthesized and placed netlists against the RTL (at the outputs and SRAM pins), the early
 sign-off of the placed design, and the floorplan and scan check.
 
@@ -116,6 +133,8 @@ sign-off of the placed design, and the floorplan and scan check.
 | `make power-report` | power and static IR drop of the three workloads, with an IR map |
 | `make power-breakdown` | each workload's cell power by clock-tree level and unit |
 | `python3 model/make_cases.py --out tests/cases` | the bench's vectors from the reference model |
+| `make extra-bench` | every run of the extra bench in the project's simulator |
+| `python3 model/make_field_cases.py` | the extra bench's vectors from the reference model |
 
 `BUILD` (default `build`) sets the output folder and `THREADS` (default 4) the threads of every
 program. `signoff/castine-extra.toml` runs the kit's extra DRC rules, which the working runs and the
@@ -136,8 +155,9 @@ model and the checks.
 |---|---|
 | rtl/ | the SystemVerilog of castine_chip, one module per file |
 | tb/ | the self-checking top-level testbench and the pad and cell models it uses locally |
+| tests/extra/ | the extra bench beside it, and its list of runs that fail on the design as it stands |
 | model/ | the bit-exact reference model and the generator of tests/cases/ |
-| tests/cases/ | the bench's vectors, generated by model/make_cases.py |
+| tests/cases/ | the benches' vectors, generated by model/make_cases.py and model/make_field_cases.py |
 | constraints/ | SDC by mode: func, shift, bist, capture, and the flow's own |
 | flow/ | floorplan, pads, macros, keep-out, grid, scan, tree, routing, fill and ECO scripts |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
