@@ -61,12 +61,16 @@ def trace(design, repeaters, n):
     raise ValueError("chain %d does not end" % n)
 
 
-def scan_arguments():
+def scan_parser():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     simulation.add_arguments(parser)
-    return parser.parse_args()
+    return parser
+
+
+def scan_arguments():
+    return scan_parser().parse_args()
 
 
 def main():

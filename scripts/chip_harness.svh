@@ -6,6 +6,7 @@
   logic        ring_clk = 0;
   logic        ring_frame = 0;
   logic        ring_din = 0;
+  logic        vin_valid = 0;
   logic [19:0] vin_data = '0;
   wire  [9:0]  vout_data;
   wire         vout_clk;
@@ -19,7 +20,7 @@
 
   castine_chip dut (
     .vin_clk    (vin_clk),
-    .vin_valid  (1'b0),
+    .vin_valid  (vin_valid),
     .vin_data   (vin_data),
     .adc_data   (adc_data),
     .core_clk   (core_clk),

@@ -1,10 +1,11 @@
 `timescale 1ns/1ps
 
-// Loads a pattern into every scan chain, pulses one capture edge with scan_en low and unloads.
+// Loads each pattern of a file into every scan chain, pulses one capture edge with scan_en low and unloads.
 module scan_capture_tb;
 
   localparam int CHAINS = 10;
   localparam int MAX_LENGTH = 4096;
+  localparam int MAX_PATTERNS = 32;
   localparam int PREAMBLE = 4;
 
   // CHIP INPUTS
@@ -20,22 +21,30 @@ module scan_capture_tb;
   event before_capture;                // 1 ns before the capture edge
   event after_capture;                 // 1 ns after it
 
-  // PATTERN
-  int          length [CHAINS];
-  logic [15:0] lfsr [CHAINS];
-  logic        loaded [CHAINS][MAX_LENGTH];
-  logic        unloaded [CHAINS][MAX_LENGTH];
-  int          longest = 0;
+  // PATTERNS
+  // The file holds one bit a word, at (pattern * CHAINS + chain) * MAX_LENGTH + position, positions
+  // counted from the scan input. vin_valid is set for the capture edge of each pattern from +valid.
+  int                      length [CHAINS];
+  int                      patterns;
+  int                      pattern = 0;
+  string                   pattern_file;
+  logic                    image [MAX_PATTERNS * CHAINS * MAX_LENGTH];
+  logic [MAX_PATTERNS-1:0] valid = '0;
+  logic                    unloaded [CHAINS][MAX_LENGTH];
+  int                      longest = 0;
 
-  function automatic logic [15:0] step(input logic [15:0] value);
-    return {value[14:0], value[15] ^ value[13] ^ value[12] ^ value[10]};
+  function automatic logic image_bit(input int k, input int n, input int p);
+    return image[(k * CHAINS + n) * MAX_LENGTH + p];
   endfunction
 
-  function automatic string bits(input int n, input logic values [CHAINS][MAX_LENGTH]);
+  function automatic string bits(input int k, input int n, input logic from_image);
     string text;
+    logic  value;
     text = "";
-    for (int p = 0; p < length[n]; p++)
-      text = {text, values[n][p] === 1'b1 ? "1" : values[n][p] === 1'b0 ? "0" : "x"};
+    for (int p = 0; p < length[n]; p++) begin
+      value = from_image ? image_bit(k, n, p) : unloaded[n][p];
+      text = {text, value === 1'b1 ? "1" : value === 1'b0 ? "0" : "x"};
+    end
     return text;
   endfunction
 
@@ -47,8 +56,13 @@ module scan_capture_tb;
         $fatal(1, "chain %0d of %0d flops is longer than %0d", n, length[n], MAX_LENGTH);
       if (length[n] > longest)
         longest = length[n];
-      lfsr[n] = 16'h1D0F + 16'(n * 4099);
     end
+    if (!$value$plusargs("patterns=%d", patterns) || patterns < 1 || patterns > MAX_PATTERNS)
+      $fatal(1, "+patterns must give 1 to %0d patterns", MAX_PATTERNS);
+    if (!$value$plusargs("pattern_file=%s", pattern_file))
+      $fatal(1, "no +pattern_file");
+    void'($value$plusargs("valid=%b", valid));
+    $readmemb(pattern_file, image);
   end
 
   // CLOCKS
@@ -74,45 +88,44 @@ module scan_capture_tb;
       pulse();
     -> memories_free;
 
-    // LOAD
-    for (int k = 0; k < longest; k++) begin
-      for (int n = 0; n < CHAINS; n++) begin
-        if (longest - 1 - k < length[n])
-          loaded[n][longest - 1 - k] = lfsr[n][0];
-        vin_data[n] = lfsr[n][0];
-        lfsr[n] = step(lfsr[n]);
+    for (int k = 0; k <= patterns; k++) begin
+
+      // UNLOAD THE LAST PATTERN, LOAD THE NEXT
+      for (int s = 0; s < longest; s++) begin
+        for (int n = 0; n < CHAINS; n++) begin
+          if (k > 0 && s < length[n])
+            unloaded[n][length[n] - 1 - s] = vout_data[n];
+          vin_data[n] = k < patterns && longest - 1 - s < length[n] ? image_bit(k, n, longest - 1 - s) : 1'b0;
+        end
+        pulse();
       end
-      pulse();
-    end
 
-    // CAPTURE
-    scan_en = 0;
-    #18;
-    -> before_capture;
-    #1;
-    {core_clk, vin_clk, ring_clk} = 3'b111;
-    #1;
-    -> after_capture;
-    #19;
-    {core_clk, vin_clk, ring_clk} = 3'b000;
-    #1;
-    scan_en = 1;
-
-    // UNLOAD
-    vin_data[CHAINS-1:0] = '0;
-    for (int k = 0; k < longest; k++) begin
-      for (int n = 0; n < CHAINS; n++) begin
-        if (k < length[n])
-          unloaded[n][length[n] - 1 - k] = vout_data[n];
+      // Bits are printed as sent and as seen at the pads, by chain position from the scan input.
+      if (k > 0) begin
+        for (int n = 0; n < CHAINS; n++) begin
+          $display("SCAN pattern %0d chain %0d length %0d", k - 1, n, length[n]);
+          $display("SCAN pattern %0d chain %0d loaded %s", k - 1, n, bits(k - 1, n, 1'b1));
+          $display("SCAN pattern %0d chain %0d unloaded %s", k - 1, n, bits(k - 1, n, 1'b0));
+        end
       end
-      pulse();
-    end
+      if (k == patterns)
+        break;
 
-    // Bits are printed as sent and as seen at the pads, by chain position from the scan input.
-    for (int n = 0; n < CHAINS; n++) begin
-      $display("SCAN chain %0d length %0d", n, length[n]);
-      $display("SCAN chain %0d loaded %s", n, bits(n, loaded));
-      $display("SCAN chain %0d unloaded %s", n, bits(n, unloaded));
+      // CAPTURE
+      pattern = k;
+      scan_en = 0;
+      vin_valid = valid[k];
+      #18;
+      -> before_capture;
+      #1;
+      {core_clk, vin_clk, ring_clk} = 3'b111;
+      #1;
+      -> after_capture;
+      #19;
+      {core_clk, vin_clk, ring_clk} = 3'b000;
+      #1;
+      scan_en = 1;
+      vin_valid = 0;
     end
     $display("SCAN CAPTURE DONE");
     $finish;
