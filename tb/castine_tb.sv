@@ -1407,10 +1407,12 @@ module castine_tb;
   endtask
 
   // RESET OF THE CORE DOMAIN
-  // The core reset is asserted inside an input burst. One write frame runs wholly inside it and
-  // the command of the next ends just after the release, so that both a command and an input
-  // word arrive in the first cycle after it. The release falls about 2 us into the burst of the
-  // next row.
+  // Short core resets first place the end of a write frame 1 to 6 ring_clk edges after their
+  // release, and the setup is then written again. The core reset proper is asserted inside an
+  // input burst, with the picture running and a write on its way to the core. One write frame
+  // runs wholly inside it and the command of the next ends just after the release, so that both
+  // a command and an input word arrive in the first cycle after it. The release falls about 2 us
+  // into the burst of the next row.
   task automatic check_core_reset_pins();
     if (adc_clk !== 1'b0 || vout_clk !== 1'b1 || dac_sclk !== 1'b1 || vout_data !== 10'h000 ||
         dac_cs_n !== 1'b1 || dac_mosi !== 1'b0 || fs_drop !== 1'b0 || fs_repeat !== 1'b0)
@@ -1429,29 +1431,48 @@ module castine_tb;
     int          eav_seen;
     store_mode = 1;
     default_policy = POLICY_BLACK;
-    start_case("sd", -1);
+    load_case("sd");
+    reset_all();
+    for (int edges = 1; edges <= 6; edges++)
+      core_reset_before_write(edges);
+    apply_setup(0, setup_count);
     write_register(REG_H_OFFSET, 32'h0000_0000);
     ring_flush();
     armed_compare = 1;
 
+    // The reset falls 1 ns after the edge that follows the frame end, when the command has left
+    // the ring side and not yet reached the registers.
     wait_store_burst(3, 20);
-    earlier = words_in_core_reset;
-    monitor_enable = 0;
-    spi_enable = 0;
-    #1.0;
-    core_rst_n = 0;
-    resync_count++;
-    compare_armed = 0;
-    armed_compare = 0;
-    field_policy = POLICY_BLACK;
+    fork
+      ring_access(OP_WRITE, REG_COEF_DATA0, 32'h1357_9BDF);
+      begin
+        wait (ring_frame);
+        wait (!ring_frame);
+        repeat (2) @(posedge ring_clk);
+        #1.0;
+        earlier = words_in_core_reset;
+        monitor_enable = 0;
+        spi_enable = 0;
+        core_rst_n = 0;
+        resync_count++;
+        compare_armed = 0;
+        armed_compare = 0;
+        field_policy = POLICY_BLACK;
+        #1.0;
+        check_core_reset_pins();
+      end
+    join
     repeat (20) @(posedge ring_clk);
     check_core_reset_pins();
 
     frames_ns = real'(64 + 48) * ring_period_ns();
     while (real'(store_start_cycle + 4 * case_pace - vin_cycles) * vin_period_ns > frames_ns - 2000.0)
       @(posedge poll_tick);
-    ring_access(OP_WRITE, REG_H_OFFSET, 32'h00AB_CDEF);
     ring_allow_refusal = 1;
+    ring_access(OP_WRITE, REG_H_OFFSET, 32'h00AB_CDEF);
+    if (!(last_status == RESPONSE_REFUSED && last_response[39:0] == {REG_COEF_DATA0, 32'h0}) &&
+        !(last_status == RESPONSE_DONE && last_response[39:0] == {REG_COEF_DATA0, 32'h1357_9BDF}))
+      fail($sformatf("reset_core: write cut by the core reset answered %012h, expected refused with data 0 or done", last_response));
     fork
       ring_access(OP_WRITE, REG_H_OFFSET, 32'h0012_3456);
       begin
@@ -1504,7 +1525,12 @@ module castine_tb;
       @(posedge poll_tick);
     expect_dropped_after_release("reset_core", during, 3);
     expect_register(REG_CONTROL, 32'hFFFF_FFFF, 32'h30, "reset_core CONTROL after the reset");
+    expect_register(REG_COEF_DATA0, 32'hFFFF_FFFF, 32'h0, "reset_core write cut by the reset");
     expect_status_bit(STATUS_COEF_INVALID, 1, "reset_core after the reset");
+
+    // No field has started since the release, so only input_lost and coef_invalid are set. The
+    // output field bit follows the raster.
+    expect_register(REG_STATUS, ~(32'h1 << STATUS_FIELD), 32'h11, "reset_core STATUS after the reset");
     write_register(REG_INPUT_DROPPED, 32'h0);
 
     apply_setup(0, setup_count);
@@ -1570,7 +1596,8 @@ module castine_tb;
   // of field 0, after the last row that its picture uses, so that picture is compared whole. The
   // field sent for field 1 after the release is compared too, and the edge must move right on
   // every line of the frame that the two fields make up. A second input reset cuts the request
-  // for field 1 between its two sampling rises.
+  // for field 1 between its two sampling rises. A ring write runs through each reset, and the
+  // command of the first ends in the first cycle after the release. Both must be done.
   task automatic run_reset_vin();
     logic [31:0] underrun;
     int          raised;
@@ -1580,19 +1607,35 @@ module castine_tb;
     armed_compare = 1;
     start_case("slope_f0", -1);
 
-    wait_store_burst(13, 300);
+    // vin_clk and ring_clk share their edges here. The input reset falls 28 bits into a write
+    // frame, and its release 1 ns after the falling edge at which that frame ends.
+    wait_store_burst(13, 271);
     armed_compare = 0;
-    #2.0;
-    vin_rst_n = 0;
-    repeat (20) @(negedge vin_clk);
-    if (fs_drop !== 1'b0 || fs_repeat !== 1'b0)
-      fail("reset_vin: fs pins not low in the input reset");
-    #1.0;
-    mark_input();
-    vin_rst_n = 1;
-    sample_release_edge();
+    fork
+      ring_access(OP_WRITE, REG_COEF_DATA0, 32'h1357_9BDF);
+      begin
+        wait (ring_frame);
+        repeat (28) @(negedge vin_clk);
+        #2.0;
+        vin_rst_n = 0;
+        #1.0;
+        if (fs_drop !== 1'b0 || fs_repeat !== 1'b0)
+          fail("reset_vin: fs pins not low at once in the input reset");
+        repeat (20) @(negedge vin_clk);
+        if (fs_drop !== 1'b0 || fs_repeat !== 1'b0)
+          fail("reset_vin: fs pins not low in the input reset");
+        #1.0;
+        mark_input();
+        vin_rst_n = 1;
+        sample_release_edge();
+      end
+    join
     if (!release_edge_valid)
       fail("reset_vin: no input word at the first vin_clk edge after the release");
+    ring_flush();
+    expect_register(REG_COEF_DATA0, 32'hFFFF_FFFF, 32'h1357_9BDF, "reset_vin write ending at the release");
+    expect_status_bit(STATUS_INPUT_LOST, 0, "reset_vin input reset with vin_clk running");
+    expect_status_bit(STATUS_PICTURE_RUNNING, 1, "reset_vin input reset with vin_clk running");
 
     while (!(!store_busy))
       @(posedge poll_tick);
@@ -1613,7 +1656,16 @@ module castine_tb;
     armed_compare = 1;
     raised = raised_requests;
     strict = strict_requests;
-    cut_next_request(1);
+    fork
+      cut_next_request(1);
+      begin
+        while (!({fs_drop, fs_repeat} == 2'b11))
+          @(fs_drop or fs_repeat);
+        ring_access(OP_WRITE, REG_COEF_DATA0, 32'h0F1E_2D3C);
+        ring_flush();
+      end
+    join
+    expect_register(REG_COEF_DATA0, 32'hFFFF_FFFF, 32'h0F1E_2D3C, "reset_vin write across the second input reset");
     wait_compared(2, 300);
     if (raised_requests != raised + 1 || strict_requests != strict)
       fail($sformatf("reset_vin: %0d field requests raised and %0d taken by a strict frame store, expected 1 and 0",
@@ -1689,28 +1741,192 @@ module castine_tb;
     logic [31:0] old_value;
     logic [31:0] new_value;
     logic [31:0] value;
-    start_case("");
-    write_register(REG_H_OFFSET, 32'h0055_AA55);
+    int          first_applied;
+    store_mode = 1;
+    default_policy = POLICY_BLACK;
+    armed_compare = 1;
+    start_case("sd", -1);
+
+    // Every ring reset falls while the field for the compared picture arrives or is shown.
+    write_register(REG_COEF_DATA0, 32'h0055_AA55);
     ring_flush();
     old_value = 32'h0055_AA55;
-    for (int k = 0; k < 64; k++) begin
-      new_value = {8'h00, ~old_value[23:0]} ^ (32'(k) << 4);
-      ring_write_with_reset(REG_H_OFFSET, new_value, k);
-      ring_read(REG_H_OFFSET, value);
+
+    // Frames starting 1 to 5 edges after a release
+    for (int edges = 1; edges <= 5; edges++) begin
+      new_value = ~old_value ^ (32'(edges) << 20);
+      ring_write_after_reset(REG_COEF_DATA0, new_value, edges, old_value);
+      ring_read(REG_COEF_DATA0, value);
+      old_value = value;
+    end
+
+    // Resets in the half period after the edge that follows the frame end
+    first_applied = -1;
+    for (int cycles = 0; cycles <= 6; cycles++) begin
+      new_value = ~old_value ^ (32'(cycles) << 12);
+      ring_write_reset_after_end(REG_COEF_DATA0, new_value, cycles);
+      ring_read(REG_COEF_DATA0, value);
       if (value != old_value && value != new_value)
-        fail($sformatf("reset_ring: reset at edge %0d of a write left H_OFFSET %08h (old %08h, written %08h)", k, value, old_value, new_value));
+        fail($sformatf("reset_ring: reset %0d core cycles after the edge after the frame end left COEF_DATA0 %08h (old %08h, written %08h)",
+                       cycles, value, old_value, new_value));
+      if (value == new_value && first_applied < 0)
+        first_applied = cycles;
+      old_value = value;
+    end
+    note($sformatf("reset_ring: a write is kept from a reset %0d core cycles after the edge that follows its frame end", first_applied));
+
+    // Resets inside write frames
+    for (int k = 0; k < 64; k++) begin
+      new_value = ~old_value ^ (32'(k) << 4);
+      ring_write_with_reset(REG_COEF_DATA0, new_value, k);
+      ring_read(REG_COEF_DATA0, value);
+      if (value != old_value && value != new_value)
+        fail($sformatf("reset_ring: reset at edge %0d of a write left COEF_DATA0 %08h (old %08h, written %08h)", k, value, old_value, new_value));
       else if (k <= 49 && value != old_value)
         fail($sformatf("reset_ring: reset at edge %0d, before the edge after the frame end, still applied the write", k));
       else if (k >= 50 && value != new_value)
         fail($sformatf("reset_ring: reset at edge %0d, half a period after the edge after the frame end, lost the write", k));
       old_value = value;
     end
+
+    note($sformatf("reset_ring: ring resets ended on output line %0d", u_vout.current_line));
+    if (u_vout.current_line <= window_first(0))
+      fail("reset_ring: the ring resets ended before the picture was shown");
+    wait_compared(1, 60);
+    check_no_loss("reset_ring");
+    check_picture_status("reset_ring");
+    expect_counter(REG_ELASTIC_UNDERRUN, 0, 0, "reset_ring");
+    expect_counter(REG_DROP_REQUESTS, 0, 0, "reset_ring");
+    expect_counter(REG_REPEAT_REQUESTS, 0, 0, "reset_ring");
     foreach (shadow[a]) begin
-      if (a == REG_CONTROL || (a >= REG_H_STEP && a <= REG_LOCK_WINDOW && a != REG_H_OFFSET))
-        expect_register(8'(a), 32'hFFFF_FFFF, reset_value(8'(a)), "reset_ring other registers");
+      if (a == REG_CONTROL || (a >= REG_H_STEP && a <= REG_LOCK_WINDOW))
+        expect_register(8'(a), 32'hFFFF_FFFF, shadow[a], "reset_ring other registers");
     end
     write_register(REG_OUT_H, 32'h0000_02C0);
     expect_register(REG_OUT_H, 32'hFFFF_FFFF, 32'h0000_02C0, "reset_ring write after the resets");
+  endtask
+
+  // The reset falls 1 ns after the given number of core_clk rises past the edge that follows the
+  // frame end, inside the half period in which the write may be applied or not.
+  task automatic ring_write_reset_after_end(input logic [7:0] address, input logic [31:0] data, input int cycles);
+    logic [47:0] response;
+    fork
+      ring_shift({OP_WRITE, 6'd0, address, data}, response);
+      begin
+        wait (ring_frame);
+        wait (!ring_frame);
+        repeat (2) @(posedge ring_clk);
+        repeat (cycles) @(posedge core_clk);
+        #1.0;
+        ring_rst_n = 0;
+        @(negedge ring_clk);
+        @(negedge ring_clk);
+        #1.0;
+        ring_rst_n = 1;
+      end
+    join
+    pending_valid = 1;
+    pending_op = OP_NONE;
+  endtask
+
+  // The release falls 1 ns after a falling edge of ring_clk, and the write frame is first sampled
+  // high at the given rising edge after it. Up to the third edge the frame may be ignored whole,
+  // and later it must be taken. The frame itself shifts out the first response, 00.
+  task automatic ring_write_after_reset(input logic [7:0] address, input logic [31:0] data, input int edges, input logic [31:0] previous);
+    logic [47:0] command;
+    logic [47:0] response;
+    logic [31:0] value;
+    logic        taken;
+    command = {OP_WRITE, 6'd0, address, data};
+    @(negedge ring_clk);
+    #1.0;
+    ring_rst_n = 0;
+    repeat (3) @(negedge ring_clk);
+    if (ring_dout !== 1'b0)
+      fail("reset_ring: ring_dout not 0 in the ring reset");
+    #1.0;
+    ring_rst_n = 1;
+    repeat (edges - 1) @(negedge ring_clk);
+    ring_frame = 1;
+    for (int i = 0; i < 48; i++) begin
+      ring_din = command[47 - i];
+      @(negedge ring_clk);
+      response[47 - i] = ring_dout;
+    end
+    ring_frame = 0;
+    ring_din = 0;
+    repeat (15) @(negedge ring_clk);
+    ring_frames++;
+    if (response[47:46] != RESPONSE_NONE)
+      fail($sformatf("reset_ring: frame at edge %0d after the release shifted out %012h, expected status 00", edges, response));
+
+    pending_valid = 0;
+    ring_flush();
+    response = last_response;
+    ring_read(address, value);
+    taken = (response[47:46] == RESPONSE_DONE);
+    if (taken)
+      note($sformatf("reset_ring: frame at edge %0d after the release taken", edges));
+    else
+      note($sformatf("reset_ring: frame at edge %0d after the release ignored", edges));
+    if (taken && (response[39:32] != address || response[31:0] != data || value != data))
+      fail($sformatf("reset_ring: frame at edge %0d after the release answered %012h and left %02h at %08h, written %08h", edges, response, address, value, data));
+    if (!taken && (response[47:46] != RESPONSE_NONE || value != previous))
+      fail($sformatf("reset_ring: frame at edge %0d after the release answered %012h and left %02h at %08h, expected ignored whole (%08h)",
+                     edges, response, address, value, previous));
+    if (!taken && edges > 3)
+      fail($sformatf("reset_ring: frame at edge %0d after the release was ignored, expected taken after the third edge", edges));
+  endtask
+
+  // The release falls 1 ns after a falling edge of ring_clk, and the write frame is first sampled
+  // low at the given rising edge after it. A command whose frame ends within 3 ring_clk cycles of
+  // the release may be refused with no effect, and later ones are done.
+  task automatic core_reset_before_write(input int edges);
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [47:0] response;
+    data = 32'h00C0_0000 | 32'(edges);
+    monitor_enable = 0;
+    spi_enable = 0;
+    @(negedge ring_clk);
+    #1.0;
+    core_rst_n = 0;
+    resync_count++;
+    #1.0;
+    check_core_reset_pins();
+
+    ring_allow_refusal = 1;
+    fork
+      ring_access(OP_WRITE, REG_H_OFFSET, data);
+      begin
+        wait (ring_frame);
+        repeat (49 - edges) @(negedge ring_clk);
+        #1.0;
+        check_core_reset_pins();
+        core_rst_n = 1;
+        monitor_enable = 1;
+        spi_enable = 1;
+      end
+    join
+    shadow_reset();
+    ring_flush();
+    response = last_response;
+    ring_allow_refusal = 0;
+    ring_read(REG_H_OFFSET, value);
+    note($sformatf("reset_core: write ending %0d edges after the release answered %0d", edges, response[47:46]));
+    if (response[47:46] == RESPONSE_DONE) begin
+      if (response[39:0] != {REG_H_OFFSET, data} || value != data)
+        fail($sformatf("reset_core: write ending %0d edges after the release answered %012h and left H_OFFSET %08h, written %08h",
+                       edges, response, value, data));
+    end else if (response[47:46] == RESPONSE_REFUSED) begin
+      if (response[39:0] != {REG_H_OFFSET, 32'h0} || value != 0)
+        fail($sformatf("reset_core: write ending %0d edges after the release answered %012h and left H_OFFSET %08h, expected refused with no effect",
+                       edges, response, value));
+      if (edges > 3)
+        fail($sformatf("reset_core: write ending %0d edges after the release refused, expected done after 3 cycles", edges));
+    end else begin
+      fail($sformatf("reset_core: write ending %0d edges after the release answered %012h", edges, response));
+    end
   endtask
 
   function automatic logic [31:0] reset_value(input logic [7:0] address);
@@ -1778,7 +1994,9 @@ module castine_tb;
   // The first field request is answered with a flat field of two rows. BIST is started between
   // them, after the field start and before the first window line, where the picture is not yet
   // running. It waits for the scaler pipeline to be quiet while the second row arrives, and that
-  // row's pixels are dropped and counted. The picture is back at the next field after the reload.
+  // row's pixels are dropped and counted. FS_LEAD 15 moves that request to line 6, so BIST and
+  // the reload end before line 18, where FS_LEAD 3 of the reload asks for field 0 again. The
+  // picture is then back at the first window line of the same output field.
   task automatic run_bist();
     logic [31:0] status;
     logic [31:0] result;
@@ -1793,6 +2011,7 @@ module castine_tb;
     // The flat field's two rows end the field early, and the picture lines below them are then
     // made at once. Four lines fit the elastic slots, so nothing overruns before the restart.
     write_register(REG_OUT_V, 32'h0000_0004);
+    write_register(REG_CONTROL, shadow[REG_CONTROL] | 32'h0000_00F0);
     ring_flush();
     build_flat_field(0, 2, 1);
     while (!(field_requests >= 1))
