@@ -2111,13 +2111,17 @@ module castine_tb;
 
   // FS_LEAD 2 and out_top 1 put the request on line 20 and the first picture line on line 22. A
   // field sent before the request regains the input, since no repeat is raised while it is lost,
-  // and is discarded without a request. An input reset cuts the request pulse before the first
-  // vin_clk rise that would see it, so neither the frame store nor a strict one takes it, and the
-  // chip goes on as for a request that is not answered. It stays unanswered until after line 22.
-  // A repeat would be raised only at the next field request, and only if no field had started
-  // by then, so none is seen here. The request is then answered late with a field of the wrong
-  // parity, which gives a drop and a black field. The words of neither discarded field are counted
-  // as dropped. The request lines of both parities at FS_LEAD 3 are checked in every other run.
+  // and is discarded without a request. A row of the other parity follows it without a V = 1 line
+  // and within the idle timeout, so the first field is still open when the next one starts, and
+  // LINE_OVERRUN counts one for its picture lines still due. An input reset cuts the request pulse
+  // before the first vin_clk rise that would see it, so neither the frame store nor a strict one
+  // takes it, and the chip goes on as for a request that is not answered. It stays unanswered
+  // until after line 22. The request is then answered late with a field of the wrong parity,
+  // which gives a drop and a black field. The words of no discarded field are counted as dropped.
+  // The request lines of both parities at FS_LEAD 3 are checked in every other run.
+  // A repeat is raised only at a later field request, and only if no field has started by then.
+  // Moving out_top down gives field 0 a second request a few lines on, which must come without a
+  // repeat, because the late field has started since the first picture line was read.
   task automatic run_fields();
     int          drops;
     int          repeats;
@@ -2132,9 +2136,17 @@ module castine_tb;
     store_mode = 0;
     default_policy = POLICY_BLACK;
     send_field(0, 0);
+
+    // One row of the other parity without the opening V = 1 line starts its field by F alone.
+    build_flat_field(0, 1, 1);
+    input_count -= 8;
+    for (int i = 0; i < input_count; i++)
+      input_words[i] = input_words[i + 8];
+    send_field(0, 0);
     read_status(status);
     if (status[STATUS_INPUT_LOST] || u_vout.current_line >= request_line_of(0) || field_requests != 0)
       fail($sformatf("fields: input not regained before the first request (STATUS %08h, line %0d)", status, u_vout.current_line));
+    expect_counter(REG_LINE_OVERRUN, 1, 1, "fields overrun of a field cut by the next field start");
 
     cut_next_request(0);
     while (!(raised_requests >= 1))
@@ -2160,6 +2172,7 @@ module castine_tb;
     if (drop_pulses - drops != 1 || repeat_pulses != repeats)
       fail($sformatf("fields: %0d drop and %0d repeat pulses for a field of the wrong parity, expected 1 and 0",
                      drop_pulses - drops, repeat_pulses - repeats));
+    check_second_request();
     expect_counter(REG_REPEAT_REQUESTS, repeat_pulses, repeat_pulses, "fields repeat requests against fs_repeat pulses");
     expect_counter(REG_DROP_REQUESTS, drop_pulses, drop_pulses, "fields drop requests against fs_drop pulses");
     expect_counter(REG_ELASTIC_UNDERRUN, 0, 0, "fields underrun in a field without a matching input field");
@@ -2168,7 +2181,8 @@ module castine_tb;
   endtask
 
   // GENLOCK
-  // The loop runs with dac_invert = 1 against a VCXO whose frequency rises with the word, so it
+  // The loop's arithmetic is checked first on edges that the bench places itself. The loop then
+  // runs with dac_invert = 1 against a VCXO whose frequency rises with the word, so it
   // locks only if the DAC receives the complement. The reference starts 45 lines before its
   // frame start, so that the first field start after lock is that of line 4. The output raster
   // is checked once the bench's monitor has found its place again, at line 20. At the pins, the
@@ -2186,6 +2200,7 @@ module castine_tb;
     real         lead_ns;
     real         window_ns;
     start_case("");
+    check_reference_edges();
     allow_jump = 1;
     vcxo_rising = 1;
     start_reference(485);
@@ -2383,9 +2398,167 @@ module castine_tb;
     write_register(REG_STATUS_CLEAR, 32'h10);
     ring_flush();
     expect_status_bit(STATUS_COEF_INVALID, 0, "coef_invalid after STATUS_CLEAR");
+    check_line_cut();
     check_overrun();
     check_test_clocks();
     check_shift();
+  endtask
+
+  // Called at the start of a line, so the write is applied well before the next EAV, and the
+  // request line is moved to the next line.
+  task automatic check_second_request();
+    int requests;
+    int drops;
+    int repeats;
+    int line;
+    requests = raised_requests;
+    drops = drop_pulses;
+    repeats = repeat_pulses;
+    line = u_vout.current_line + 1;
+    write_register(REG_OUT_V, {7'd0, 9'(line - window_first(0) + int'(shadow[REG_CONTROL][7:4])), 16'(243 - 32)});
+    ring_flush();
+    wait_line(line + 1);
+    if (raised_requests != requests + 1)
+      fail($sformatf("fields: %0d field requests after out_top moved the request line to line %0d, expected 1", raised_requests - requests, line));
+    if (repeat_pulses != repeats || drop_pulses != drops)
+      fail($sformatf("fields: %0d repeat and %0d drop pulses at a field request after a late field, expected none",
+                     repeat_pulses - repeats, drop_pulses - drops));
+  endtask
+
+  // REFERENCE EDGE ARITHMETIC
+  // Before the reference starts, the bench drives the ADC samples itself and the core clock does
+  // not follow the DAC. Sample index 0 of line N is taken at the adc_clk rise 28.5 words after the
+  // vout_clk rise that samples the XYZ word of the EAV beginning line N. Each pulse is one
+  // line-sync pulse of 127 samples at the tip level in a line of its own, with its edge between
+  // two chosen samples. PHASE_ERROR, DAC_WORD and the next word on the DAC must follow the loop's
+  // arithmetic exactly, edge fraction included. The word latched at the pulse's own 0H has left
+  // before the pulse ends, so the next word to arrive is the updated one.
+  localparam int EDGE_LEVEL = 163;
+  localparam int EDGE_KP = 43;
+  localparam int EDGE_KI = 53;
+  localparam int EDGE_CENTER = 16'h7A31;
+
+  logic [9:0] edge_sample = 10'd240;
+
+  task automatic send_sync_pulse(input int first_below, input int above, input int below);
+    int edges;
+    int index;
+    @(u_vout.eav_total);
+    edges = 0;
+    index = -29;
+    while (index < first_below + 127 + 8) begin
+      @(posedge adc_clk);
+      edges++;
+      index = edges - 29;
+      #8.0;
+      if (index == first_below - 1)
+        edge_sample = 10'(above);
+      else if (index == first_below)
+        edge_sample = 10'(below);
+      else if (index > first_below && index < first_below + 127)
+        edge_sample = 10'd16;
+      else
+        edge_sample = 10'd240;
+    end
+  endtask
+
+  task automatic check_reference_edges();
+    int          first_below [0:2] = '{100, 1500, 37};
+    int          above [0:2] = '{213, 590, 186};
+    int          below [0:2] = '{131, 95, 141};
+    longint      integral;
+    logic [31:0] data;
+    edge_sample = 10'd240;
+    force adc_data = edge_sample;
+    write_register(REG_CONTROL, 32'h38);
+    write_register(REG_REF_LEVEL, EDGE_LEVEL);
+    write_register(REG_PLL_GAIN, (EDGE_KI << 16) | EDGE_KP);
+    write_register(REG_DAC_CENTER, EDGE_CENTER);
+    ring_flush();
+    integral = 0;
+    for (int n = 0; n < 3; n++) begin
+      longint crossing;
+      longint error;
+      longint dac;
+      int     words;
+      crossing = 64 * (first_below[n] - 1) + (64 * (above[n] - EDGE_LEVEL)) / (above[n] - below[n]);
+      error = (crossing < 54912) ? crossing : crossing - 109824;
+      error = (error > 32767) ? 32767 : (error < -32768) ? -32768 : error;
+      integral = integral + error * EDGE_KI;
+      integral = (integral > 67108863) ? 67108863 : (integral < -67108864) ? -67108864 : integral;
+      dac = EDGE_CENTER + ((error * EDGE_KP) >>> 6) + (integral >>> 10);
+      dac = (dac > 65535) ? 65535 : (dac < 0) ? 0 : dac;
+
+      send_sync_pulse(first_below[n], above[n], below[n]);
+      ring_read(REG_PHASE_ERROR, data);
+      if (data[15:0] !== 16'(error))
+        fail($sformatf("lock edge %0d: PHASE_ERROR %0d, expected %0d (edge %0d)", n, $signed(data[15:0]), error, crossing));
+      ring_read(REG_DAC_WORD, data);
+      if (data[15:0] !== 16'(dac))
+        fail($sformatf("lock edge %0d: DAC_WORD %0d, expected %0d", n, data[15:0], dac));
+      words = u_dac.word_count;
+      while (!(u_dac.word_count >= words + 1))
+        @(posedge poll_tick);
+      if (u_dac.word !== 16'(dac))
+        fail($sformatf("lock edge %0d: DAC received %0d, expected %0d", n, u_dac.word, dac));
+    end
+    release adc_data;
+
+    // Loop back at rest
+    // DAC_CENTER takes the loop's last word before pll_enable falls, so that the DAC word does not
+    // change when the loop is cleared. The reference then starts just after an EAV, as it does
+    // straight after the reset.
+    write_register(REG_DAC_CENTER, 32'(data[15:0]));
+    write_register(REG_CONTROL, reset_value(REG_CONTROL));
+    write_register(REG_DAC_CENTER, reset_value(REG_DAC_CENTER));
+    write_register(REG_REF_LEVEL, reset_value(REG_REF_LEVEL));
+    write_register(REG_PLL_GAIN, reset_value(REG_PLL_GAIN));
+    ring_flush();
+    @(u_vout.eav_total);
+    @(posedge poll_tick);
+  endtask
+
+  // LINES CUT BY THE NEXT LINE
+  // A picture that reaches 31 pixels past the end of each input line breaks the line-end rule, so
+  // with vin_clk at the core clock and no pacing each line's first pixel cuts the line before.
+  // The 2-pixel row is cut before its first output, so the rows on either side of it carry the
+  // same line parity, and with the 26-pixel row after it the merge is left holding luma of one
+  // line while chroma of the next arrives. The chip may lose output pixels of these lines, but
+  // the scaler must go on, and the next field, sent with legal settings, is compared in full.
+  // vin_clk is switched in phase with core_clk, which makes the cut points repeatable.
+  task automatic check_line_cut();
+    int rows [0:4] = '{600, 2, 26, 600, 600};
+    int count;
+    write_register(REG_H_STEP, 32'h0001_0000);
+    write_register(REG_H_OFFSET, 32'h001F_0000);
+    write_register(REG_OUT_H, 32'h0000_02D0);
+    write_register(REG_OUT_V, 32'h0000_0004);
+    write_register(REG_CONTROL, 32'h31);
+    ring_flush();
+
+    count = 0;
+    add_trs(count, 0, 1, 1, 1);
+    add_trs(count, 0, 1, 0, 0);
+    for (int r = 0; r < 5; r++) begin
+      add_trs(count, 0, 0, 1, 0);
+      add_trs(count, 0, 0, 0, 0);
+      for (int x = 0; x < rows[r]; x++)
+        input_words[count++] = {1'b0, 10'(64 + (x * 7 + r * 131) % 800), 10'(64 + (x * 13 + r * 37) % 800)};
+    end
+    add_trs(count, 0, 1, 1, 0);
+    add_trs(count, 0, 1, 0, 0);
+    input_count = count;
+    case_pace = 0;
+    case_name = "line cut";
+
+    do
+      @(core_clk);
+    while (vin_clk !== core_clk);
+    vin_edges_per_half = 1;
+    store_mode = 0;
+    send_field(0, 0);
+    repeat (64) @(posedge core_clk);
+    vin_edges_per_half = 2;
   endtask
 
   // ELASTIC OVERRUN
