@@ -448,8 +448,8 @@ give them.
      - Scan shift and capture through every new gate, and capture hold at the sample gate.
      - Every new gate takes scan_en as its test enable and its enable register is a scan flop.
      - scan shift and capture checks; sign-off slack in shift and capture at the fast corner
-     - partly open: scan shift passes on release 1.1 and shift and capture hold is +0.104 ns at the
-       fast corner; the capture check's pattern leaves chain 7 without an edge (signoff/pending)
+     - closed: scan shift passes, the capture check's 17 patterns open all 468 gates and every
+       chain captures, and shift and capture hold is +0.104 ns at the fast corner
    * - P-7
      - low
      - Enable paths of the new root gates at the slow corner and hold at the fast corner; the vin_clk

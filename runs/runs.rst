@@ -146,6 +146,16 @@ extraction. The records of the runs that decided something stand beside this tab
      - 0
      - 0
      - 660,572 um2 (37,175 cells)
+   * - release 1.2
+     - make signoff of a clean checkout with the lock, ECO stage included (SIGNOFF PASS), then
+       signoff run --release (SIGNOFF PASS)
+     - commit 4389626
+     - +0.435
+     - 0
+     - +0.098
+     - 0
+     - 0 (and 0 with the kit's extra rules)
+     - 660,572 um2 (37,175 cells)
 
 (1) The kit's density rules fail without Activ and GatPoly fill, and a row of faults lies along
 y = 2125 um. The record of the first whole sign-off run gives the details.
