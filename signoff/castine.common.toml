@@ -1,13 +1,3 @@
-design = "design.json"
-
-[vars]
-build = "build"
-
-[files]
-synth = "$build/synth/castine_chip.v"
-def = "$build/flow/6_final.def"
-gds = "$build/flow/6_final.gds"
-
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
