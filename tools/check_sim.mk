@@ -4,3 +4,6 @@
 CHECK_SIM = $(SIM_EXE) sim -f {files} --top {top} --threads $(THREADS) --cache $(abspath $(BUILD))/checks/sim_cache
 CHECK_SIM_NETLIST = -nospecify
 CHECK_SIM_ACTIVITY = --activity {activity} --activity-scope {scope} --activity-from {from_ps} -timeout {to_ps}
+
+# A random two-state start of every register of the named module, for the random-start check
+CHECK_SIM_RANDOM = --two-state=random:{seed} --two-state-module {module}
