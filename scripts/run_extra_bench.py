@@ -22,9 +22,15 @@ def main():
     parser.add_argument("--only", nargs="*", default=[], help="run names (test=NAME) to run, default all")
     parser.add_argument("--misses", default="tests/extra/misses",
                         help="runs that fail on the design as it stands, one a line with the reason")
+    parser.add_argument("--var", action="append", default=[], metavar="NAME=VALUE",
+                        help="a value for $NAME in the configuration's file names, as signoff run -D gives it")
     args = parser.parse_args()
 
     benches = tomllib.loads((simulation.ROOT / args.config).read_text()).get("extra_bench", [])
+    for setting in args.var:
+        name, _, value = setting.partition("=")
+        for bench in benches:
+            bench["files"] = [path.replace("$" + name, value) for path in bench["files"]]
     if not benches:
         print(f"FAIL extra bench: {args.config} lists no [[extra_bench]]")
         return 1
