@@ -10,6 +10,7 @@ include tools/tools.mk
 include tools/equiv.mk
 include ci.mk
 include checks.mk
+include eco/eco.mk
 
 .PHONY: all synth floorplan place cts grt route final views image check
 .DEFAULT_GOAL := all
