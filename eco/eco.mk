@@ -16,7 +16,9 @@ ECO_START_SPEF_DIR ?= $(BUILD)/signoff/castine/parasitics
 
 # SPARES
 # One cluster of spare cells at each point of a grid, as kind and master pairs; a kind named twice is placed
-# twice. The kinds are those that the trial patches used most, and a scan flop.
+# twice. The kinds are those that the trial patches used most, and a scan flop. Sign-off's structure, equiv,
+# rtl, crossings, constrained, clocks and electrical checks took every kind with no [[allow]] entry, the flop
+# too, with its clock, data, scan pins and reset tied low.
 ECO_SPARE_KINDS ?= inv sg13g2_inv_1 inv sg13g2_inv_1 nand2 sg13g2_nand2_1 nand2 sg13g2_nand2_1 \
   nor2 sg13g2_nor2_1 nor2 sg13g2_nor2_1 and2 sg13g2_and2_1 or2 sg13g2_or2_1 a21oi sg13g2_a21oi_1 \
   o21ai sg13g2_o21ai_1 a22oi sg13g2_a22oi_1 xnor2 sg13g2_xnor2_1 mux2 sg13g2_mux2_1 buf sg13g2_buf_2 \

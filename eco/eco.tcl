@@ -282,8 +282,8 @@ proc eco::driver { net } {
   return NULL
 }
 
-# Registers of a gate that the patch adds go straight onto its output, and the gate is moved to their middle
-# before its own clock pin is placed on a leaf.
+# Registers of a gate that the patch adds go onto its output, and the gate is moved to their middle before its
+# own clock pin is placed on a leaf.
 set new_gates {}
 foreach name $eco::added {
   set inst [eco::inst $name]
@@ -369,15 +369,16 @@ foreach entry $later {
   puts "ECO clock: $name on [$leaf getName]"
 }
 
-# A gate that the patch adds drives its registers directly. Where they are more than the fanout limit of eight,
-# they are split by location into groups of eight, each behind a buffer of its own.
+# A gate that the patch adds drives its registers through buffers, one for each group of up to eight by
+# location. Driven by the gate alone, six registers spread over the register file saw a clock slew of 166 ps
+# at the typical corner, where sign-off allows 150.
 dict for {net name} $new_gates {
   set gated [eco::net $net]
   set sinks {}
   foreach iterm [$gated getITerms] {
     if { ![$iterm isOutputSignal] } { lappend sinks [list $iterm {*}[eco::location [$iterm getInst]]] }
   }
-  if { [llength $sinks] <= 8 } continue
+  if { [llength $sinks] == 0 } continue
   set sinks [lsort -integer -index 2 [lsort -integer -index 1 $sinks]]
   for { set first 0 } { $first < [llength $sinks] } { incr first 8 } {
     set group [lrange $sinks $first [expr { $first + 7 }]]
