@@ -74,10 +74,10 @@ $(BUILD)/flow/6_final.def: $(FLOW_RESULTS)/6_final.odb flow/write_def.tcl
 # One session for each corner: with several corners loaded, the fast view took the slow clock-to-output.
 # The views are written from the final constraints without the board's driving cells, which name the slow
 # library and would be counted into every arc.
-# They come from the layout handed on, which make signoff replaces by the ECO's.
-$(FLOW_RESULTS)/6_views.odb: $(BUILD)/flow/6_final.odb $(BUILD)/flow/6_final.spef $(BUILD)/flow/6_final.sdc
-	cp $(BUILD)/flow/6_final.spef $(FLOW_RESULTS)/6_views.spef
-	grep -v '^set_driving_cell' $(BUILD)/flow/6_final.sdc > $(FLOW_RESULTS)/6_views.sdc
+# They come from the layout handed on, the functional ECO's.
+$(FLOW_RESULTS)/6_views.odb: $(HANDOFF).odb $(HANDOFF).spef $(HANDOFF).sdc
+	cp $(HANDOFF).spef $(FLOW_RESULTS)/6_views.spef
+	grep -v '^set_driving_cell' $(HANDOFF).sdc > $(FLOW_RESULTS)/6_views.sdc
 	cp $< $@
 
 $(FLOW_RESULTS)/castine_chip_%.lib: $(FLOW_RESULTS)/6_views.odb
