@@ -5,6 +5,8 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SYNTH_NETLIST = $(BUILD)/synth/castine_chip.v
 OUTLINE = $(BUILD)/flow/outline.tcl
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+# The layout handed on is release 1.3's, the ECO on release 1.2's final layout.
+HANDOFF = $(BUILD)/eco/layout/6_final
 
 include tools/tools.mk
 include tools/equiv.mk
@@ -65,14 +67,14 @@ $(FINAL).gds: $(FLOW_RESULTS)/6_final.gds $(OUTLINE) flow/fill.py
 	  > $(FINAL)_front_fill.log 2>&1 || { tail -5 $(FINAL)_front_fill.log; exit 1; }
 
 # HAND-OFF VIEWS
-# GDS, netlist, LEF and Liberty at three corners of the layout handed on, its SPEF at each corner from
-# sign-off's own extraction, and the constraints of each mode with their sourced files written in.
+# GDS, netlist, LEF and Liberty at three corners of the layout handed on (the ECO's), its SPEF at each corner
+# from sign-off's own extraction, and the constraints of each mode with their sourced files written in.
 VIEWS = $(BUILD)/views
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES = func shift bist capture
 VIEW_PARASITICS = $(BUILD)/signoff/views/parasitics
 
-views: final $(addprefix $(VIEWS)/castine_chip,.lef _slow.lib _typ.lib _fast.lib .v .gds) \
+views: eco-all $(addprefix $(VIEWS)/castine_chip,.lef _slow.lib _typ.lib _fast.lib .v .gds) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/castine_chip_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/castine_chip_$(mode).sdc)
 
@@ -80,12 +82,12 @@ $(VIEWS)/castine_chip%: $(FLOW_RESULTS)/castine_chip%
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/castine_chip.%: $(FINAL).%
+$(VIEWS)/castine_chip.%: $(HANDOFF).%
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEW_PARASITICS)/%.spef: $(FINAL).def $(FINAL).gds
-	signoff run signoff/castine.toml -D build=$(BUILD) --only parasitics -j $(THREADS) --out $(BUILD)/signoff/views
+$(VIEW_PARASITICS)/%.spef: $(HANDOFF).def $(HANDOFF).gds
+	signoff run signoff/castine-eco.toml -D build=$(BUILD) --only parasitics -j $(THREADS) --out $(BUILD)/signoff/views
 	test -f $@
 
 $(VIEWS)/castine_chip_%.spef: $(VIEW_PARASITICS)/%.spef
@@ -118,14 +120,37 @@ check: $(FLOW_RESULTS)/3_5_place_dp.def
 	python3 flow/check_floorplan.py --def $< --config flow/config.mk --netlist $(SYNTH_NETLIST)
 
 # SIGN-OFF
-# The whole chip from a clean checkout, then the ECO stage on the routed layout, which repairs setup against
-# sign-off's own parasitics, then the sign-off command and the project's own checks. The ECO's database,
-# netlist, parasitics and GDS take the place of the final layout. Each step after the ECO runs even when an
-# earlier one fails, and the target fails if any did.
-.PHONY: signoff
-signoff: all
+# Release 1.3 from a clean checkout. The frozen design is release 1.2's layout with its ECO stage, which repairs
+# setup against sign-off's own parasitics of the routed layout; its database, netlist, parasitics and GDS take
+# the place of the final layout. The functional ECO then runs on that database, the ECO's configuration runs
+# whole and at the release bar, each in a folder of its own, and the own checks run from the patched copy on
+# the ECO's layout. Each step after the ECO runs even when an earlier one fails, and the target fails if any
+# did.
+.PHONY: signoff frozen eco-checks
+frozen: all
 	signoff run signoff/castine.toml -D build=$(BUILD) --only parasitics -j $(THREADS) --out $(BUILD)/signoff/routed
 	$(MAKE) --no-print-directory eco ECO_SPEF_DIR=$(BUILD)/signoff/routed/parasitics
 	for view in odb def v sdc spef gds; do cp $(BUILD)/flow/eco/6_final.$$view $(FINAL).$$view; done
-	signoff run signoff/castine.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/castine; \
-	  status=$$?; $(MAKE) --no-print-directory checks || status=1; exit $$status
+
+signoff: frozen
+	$(MAKE) --no-print-directory eco-all ECO_START_SPEF_DIR=$(BUILD)/signoff/routed/parasitics
+	signoff run signoff/castine-eco.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/castine; \
+	  status=$$?; \
+	  signoff run signoff/castine-eco.toml -D build=$(BUILD) --release -j $(THREADS) --out $(BUILD)/signoff/release \
+	  || status=1; \
+	  $(MAKE) --no-print-directory eco-checks || status=1; exit $$status
+
+# The patched copy holds the ECO's benches and check scripts. Its checks read the ECO's layout and netlists, and
+# its power report gives the workloads' power and IR drop at 1.25 times full load.
+ECO_CHECK_VARS = BUILD=$(abspath $(ECO_BUILD))/checks THREADS=$(THREADS) SYNTH_NETLIST=$(abspath $(ECO_SYNTH_NETLIST)) \
+  CHECK_NETLIST=$(abspath $(HANDOFF)).v CHECK_DEF=$(abspath $(HANDOFF)).def CHECK_SPEF=$(abspath $(HANDOFF)).spef \
+  CHECK_SDC=$(abspath $(HANDOFF)).sdc
+
+eco-checks: eco-all
+	status=0; \
+	  $(MAKE) --no-print-directory -C $(ECO_SRC) $(ECO_CHECK_VARS) checks || status=1; \
+	  $(MAKE) --no-print-directory -C $(ECO_SRC) $(ECO_CHECK_VARS) power-report || status=1; \
+	  python3 $(ECO_SRC)/scripts/run_extra_bench.py --config signoff/castine-eco.toml --var build=$(abspath $(BUILD)) \
+	    --work $(abspath $(ECO_BUILD))/checks/extra_bench --sim='$(CHECK_SIM)' --sim-netlist='$(CHECK_SIM_NETLIST)' \
+	    || status=1; \
+	  exit $$status
