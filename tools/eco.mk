@@ -10,3 +10,6 @@ $(ECO_SYNTH_NETLIST): $(ECO_BUILD)/design.json tools/synth.tcl $(wildcard constr
 
 # The functional patch proves the nets it reuses with the equivalence checker, through this command.
 ECO_PROVER = python3 tools/eco_prove.py --threads $(THREADS)
+
+# The timing repair of the ECO script, sourced with the margins set and every start cell locked.
+ECO_REPAIR_SCRIPT = tools/eco_repair.tcl
