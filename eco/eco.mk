@@ -46,10 +46,12 @@ eco-layout: $(ECO_LAYOUT)/6_final.odb
 eco-all: $(ECO_LAYOUT)/6_final.gds $(ECO_LAYOUT)/castine_eco.png
 
 # PATCHED SOURCES
-$(ECO_SRC)/.applied: $(ECO_PATCHES) $(RTL_FILES) design.json $(shell find tb tests -type f)
+# The copy holds every committed file, so that the own checks and the extra bench run from it with its patched
+# scripts and benches.
+$(ECO_SRC)/.applied: $(ECO_PATCHES) $(shell git ls-files rtl tb tests scripts checks.mk design.json 2>/dev/null)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r rtl tb tests design.json $(ECO_SRC)/
+	git ls-files -z | xargs -0 cp --parents -t $(ECO_SRC)
 	for patch in $(ECO_PATCHES); do \
 	  echo "applying $$patch"; patch -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
 	done
@@ -58,7 +60,7 @@ $(ECO_SRC)/.applied: $(ECO_PATCHES) $(RTL_FILES) design.json $(shell find tb tes
 $(ECO_BUILD)/design.json: $(ECO_SRC)/.applied eco/design_json.py
 	python3 eco/design_json.py --source $(ECO_SRC) --out $@
 
-# The synthesis rule names the program, so it stands in the tools folder.
+# The synthesis rule and the timing repair's commands name the programs, so they stand in the tools folder.
 include tools/eco.mk
 
 # FUNCTIONAL PATCH
@@ -76,14 +78,14 @@ $(ECO_PATCH)/edits.tcl: $(ECO_SYNTH_NETLIST) eco/patch_netlist.py scripts/netlis
 
 # LAYOUT
 # The script reads the frozen database from a folder of links, so that it writes nothing beside the frozen design.
-$(ECO_LAYOUT)/6_final.odb: $(ECO_PATCH)/edits.tcl eco/eco.tcl flow/scan_clocks.tcl
+$(ECO_LAYOUT)/6_final.odb: $(ECO_PATCH)/edits.tcl eco/eco.tcl $(ECO_REPAIR_SCRIPT) flow/scan_clocks.tcl
 	$(eco_frozen)
 	mkdir -p $(ECO_BUILD)/start $(ECO_LAYOUT)
 	ln -sf $(abspath $(ECO_START))/6_final.odb $(abspath $(ECO_START))/6_final.sdc $(ECO_BUILD)/start/
 	rm -f $(ECO_LAYOUT)/6_final.*
 	ECO_DIR=$(abspath $(ECO_LAYOUT)) ECO_EDITS=$(abspath $<) ECO_SPEF_DIR=$(abspath $(ECO_START_SPEF_DIR)) \
 	ECO_SPARE_KINDS="$(ECO_SPARE_KINDS)" ECO_SPARE_PITCH=$(ECO_SPARE_PITCH) \
-	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_SCRIPT=$(abspath $(ECO_REPAIR_SCRIPT)) \
 	  $(FLOW) RESULTS_DIR=$(abspath $(ECO_BUILD))/start LOG_DIR=$(abspath $(ECO_LAYOUT))/logs \
 	  REPORTS_DIR=$(abspath $(ECO_LAYOUT))/reports OBJECTS_DIR=$(abspath $(ECO_LAYOUT))/objects \
 	  run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=eco > $(ECO_LAYOUT)/eco.log 2>&1 \

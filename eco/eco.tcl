@@ -205,16 +205,35 @@ proc eco::fanout { net } {
   return $count
 }
 
+proc eco::driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } { return $iterm }
+  }
+  return NULL
+}
+
 source $::env(ECO_EDITS)
 
-# Nets that lost every pin with the removed cells go too.
+# Nets that lost every pin with the removed cells go too, except the clock nets that pins are moved onto below.
+set clock_targets {}
+foreach entry $eco::clocks {
+  dict set clock_targets [lindex $entry 1] 1
+}
 foreach name [dict keys $eco::touched] {
   set net [$block findNet $name]
   if { $net eq "NULL" } {
     dict unset eco::touched $name
+  } elseif { [dict exists $clock_targets $name] } {
+    continue
   } elseif { [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
     odb::dbNet_destroy $net
     dict unset eco::touched $name
+  }
+}
+foreach name [dict keys $clock_targets] {
+  set driver [eco::driver [eco::net $name]]
+  if { $driver eq "NULL" && [llength [[eco::net $name] getBTerms]] == 0 } {
+    error "eco: clock net $name lost its driver with the removed cells"
   }
 }
 puts "ECO patch: [llength $eco::added] cells added, [llength $eco::removed] removed,\
@@ -273,13 +292,6 @@ proc eco::clocks_registers { net } {
     if { [[$iterm getMTerm] getName] eq "CLK" } { return 1 }
   }
   return 0
-}
-
-proc eco::driver { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } { return $iterm }
-  }
-  return NULL
 }
 
 # Registers of a gate that the patch adds go onto its output, and the gate is moved to their middle before its
@@ -574,7 +586,7 @@ puts "ECO spares: [llength $spares] cells in $clusters clusters"
 
 # LEGALIZATION
 # Every start cell is locked while the new cells are moved to free sites, and set free again after.
-proc eco::legalize { start } {
+proc eco::lock { start } {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     if { [dict exists $start [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
@@ -582,10 +594,19 @@ proc eco::legalize { start } {
       lappend locked $inst
     }
   }
-  detailed_placement
+  return $locked
+}
+
+proc eco::unlock { locked } {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+}
+
+proc eco::legalize { start } {
+  set locked [eco::lock $start]
+  detailed_placement
+  eco::unlock $locked
   check_placement -verbose
 }
 
@@ -598,8 +619,9 @@ proc eco::moved { start } {
   return $moved
 }
 
-# Repairs in which every start cell is kept from sizing and moves by dont_touch, so that none of them moves.
-# Returns the cells that the commands added or sized.
+# Repairs in which every start cell is kept from sizing by dont_touch and locked in place. The hold repair
+# makes room for its buffers, and without the locks it shifted unloaded tie cells of the frozen layout by a
+# site or two. Returns the cells that the commands added or sized.
 proc eco::repair { start commands } {
   set block [ord::get_db_block]
   set before {}
@@ -611,7 +633,9 @@ proc eco::repair { start commands } {
       lappend held $inst
     }
   }
+  set locked [eco::lock $start]
   uplevel #0 $commands
+  eco::unlock $locked
   foreach inst $held {
     $inst setDoNotTouch 0
   }
@@ -705,19 +729,15 @@ report_eco_timing "after the patch"
 # Where the patch leaves a setup or hold miss, or more slew or capacitance violations than the frozen layout
 # had, buffers are put in and new cells sized, and only the nets that the repair changes are rerouted. Each
 # margin is cut to the frozen layout's own worst slack, since a wider one would also pad the hundreds of
-# untouched SRAM input paths that sign-off reads at about 0.1 ns of hold.
+# untouched SRAM input paths that sign-off reads at about 0.1 ns of hold. The repair commands, with the
+# margins below, are in the script that ECO_REPAIR_SCRIPT names.
 if { [sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 ||
      [sta::max_slew_violation_count] > $slew_before || [sta::max_capacitance_violation_count] > $cap_before } {
   global_route -start_incremental
   set setup_margin [expr { max(0.0, min($::env(ECO_SETUP_MARGIN), $setup_before)) }]
   set hold_margin [expr { max(0.0, min($::env(ECO_HOLD_MARGIN), $hold_before)) }]
   puts [format "ECO repair margins: setup %.3f ns, hold %.3f ns" $setup_margin $hold_margin]
-  set timing_repaired [eco::repair $start {
-    repair_design
-    repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -skip_remap \
-      -skip_pin_swap -skip_gate_cloning
-    repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
-  }]
+  set timing_repaired [eco::repair $start { source $::env(ECO_REPAIR_SCRIPT) }]
   eco::legalize $start
   global_connect
   set repair_nets [eco::reroute [lsort -unique [eco::cell_nets $timing_repaired]]]
