@@ -1,13 +1,12 @@
-diff --git a/rtl/castine_core.sv b/rtl/castine_core.sv
-index 50b9a81..38457a1 100644
+diff -ruN A/rtl/castine_core.sv B/rtl/castine_core.sv
 --- a/rtl/castine_core.sv
 +++ b/rtl/castine_core.sv
-@@ -786,12 +786,26 @@ module castine_core
+@@ -786,12 +786,26 @@
      end
    end
  
 +  // The checks start at the first falling edge of core_rst_sync_n. The pixel check also waits for
-+  // the first falling edge of the input read side's reset, which has a synchronizer of its own. A
++  // the first falling edge of core_rst_n, which clears the input read side's own synchronizer. A
 +  // synchronizer that powers up low releases without that edge and leaves the state undefined.
 +  bit reset_seen;
 +  bit input_reset_seen;
@@ -16,7 +15,7 @@ index 50b9a81..38457a1 100644
 +    reset_seen <= 1'b1;
 +  end
 +
-+  always @(negedge u_vin_port.rd_rst_n) begin
++  always @(negedge core_rst_n) begin
 +    input_reset_seen <= 1'b1;
 +  end
 +
@@ -31,11 +30,10 @@ index 50b9a81..38457a1 100644
        assert (input_open)
          else $error("castine_core: input pixel with its root gate shut");
      end
-diff --git a/rtl/elastic_fs_port.sv b/rtl/elastic_fs_port.sv
-index 118acf5..d218bd2 100644
+diff -ruN A/rtl/elastic_fs_port.sv B/rtl/elastic_fs_port.sv
 --- a/rtl/elastic_fs_port.sv
 +++ b/rtl/elastic_fs_port.sv
-@@ -77,18 +77,26 @@ module elastic_fs_port (
+@@ -77,18 +77,26 @@
    end
  
    // ASSERTIONS
@@ -65,11 +63,10 @@ index 118acf5..d218bd2 100644
        (state != PORT_IDLE) |-> (ack_toggle != req_taken);
    endproperty
  
-diff --git a/rtl/elastic_request.sv b/rtl/elastic_request.sv
-index e772521..54adc22 100644
+diff -ruN A/rtl/elastic_request.sv B/rtl/elastic_request.sv
 --- a/rtl/elastic_request.sv
 +++ b/rtl/elastic_request.sv
-@@ -108,13 +108,21 @@ module elastic_request (
+@@ -108,13 +108,21 @@
    );
  
    // ASSERTIONS
@@ -93,11 +90,10 @@ index e772521..54adc22 100644
        (!idle && !$past(idle)) |-> $stable(req_code);
    endproperty
  
-diff --git a/rtl/hscale.sv b/rtl/hscale.sv
-index 465d32c..501ca87 100644
+diff -ruN A/rtl/hscale.sv B/rtl/hscale.sv
 --- a/rtl/hscale.sv
 +++ b/rtl/hscale.sv
-@@ -482,16 +482,24 @@ module hscale #(
+@@ -482,16 +482,24 @@
    );
  
    // ASSERTIONS
@@ -125,11 +121,10 @@ index 465d32c..501ca87 100644
        assert (!coef_wr_busy_y && !coef_wr_busy_c)
          else $error("hscale: coefficient write while one is pending");
      end
-diff --git a/rtl/hscale_merge.sv b/rtl/hscale_merge.sv
-index da1b704..82fd967 100644
+diff -ruN A/rtl/hscale_merge.sv B/rtl/hscale_merge.sv
 --- a/rtl/hscale_merge.sv
 +++ b/rtl/hscale_merge.sv
-@@ -145,8 +145,16 @@ module hscale_merge (
+@@ -145,8 +145,16 @@
    end
  
    // ASSERTIONS
@@ -147,11 +142,10 @@ index da1b704..82fd967 100644
        assert (!luma_valid || luma_count != 4'(LUMA_DEPTH))
          else $error("hscale_merge: luma queue overflow");
        assert (!chroma_valid || chroma_room)
-diff --git a/rtl/sram_256x64.sv b/rtl/sram_256x64.sv
-index 950c358..32c3829 100644
+diff -ruN A/rtl/sram_256x64.sv B/rtl/sram_256x64.sv
 --- a/rtl/sram_256x64.sv
 +++ b/rtl/sram_256x64.sv
-@@ -35,7 +35,7 @@ module sram_256x64 (
+@@ -35,7 +35,7 @@
    logic        mem_en;
    logic        mem_bist_en;
    logic        mem_bist_req;
@@ -160,7 +154,7 @@ index 950c358..32c3829 100644
  
    // CLOCK GATE
    // The macro also needs an edge when A_BIST_EN changes, with both enables low.
-@@ -141,14 +141,11 @@ module sram_256x64 (
+@@ -141,14 +141,11 @@
      end
    end
  
@@ -180,11 +174,10 @@ index 950c358..32c3829 100644
    end
  
    // In operation every edge of the macro's clock carries an access, or is the one edge at an
-diff --git a/rtl/sram_64x64.sv b/rtl/sram_64x64.sv
-index 724b12e..f08dbfc 100644
+diff -ruN A/rtl/sram_64x64.sv B/rtl/sram_64x64.sv
 --- a/rtl/sram_64x64.sv
 +++ b/rtl/sram_64x64.sv
-@@ -35,7 +35,7 @@ module sram_64x64 (
+@@ -35,7 +35,7 @@
    logic        mem_en;
    logic        mem_bist_en;
    logic        mem_bist_req;
@@ -193,7 +186,7 @@ index 724b12e..f08dbfc 100644
  
    // CLOCK GATE
    // The macro also needs an edge when A_BIST_EN changes, with both enables low.
-@@ -141,14 +141,11 @@ module sram_64x64 (
+@@ -141,14 +141,11 @@
      end
    end
  
@@ -213,11 +206,10 @@ index 724b12e..f08dbfc 100644
    end
  
    // In operation every edge of the macro's clock carries an access, or is the one edge at an
-diff --git a/rtl/vscale.sv b/rtl/vscale.sv
-index a74216b..7865b41 100644
+diff -ruN A/rtl/vscale.sv B/rtl/vscale.sv
 --- a/rtl/vscale.sv
 +++ b/rtl/vscale.sv
-@@ -592,19 +592,27 @@ module vscale
+@@ -592,19 +592,27 @@
    );
  
    // ASSERTIONS
