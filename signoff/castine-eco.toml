@@ -41,6 +41,14 @@ max = 0
 [decks]
 extra_rules = false
 
+# The input's activity toggle runs on vin_clk through an input reset, so it takes the core's synchronized
+# reset, and that reset's release reaches it from core_clk.
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_vin_port.u_rst_core.sync_q"]
+to = ["u_core.u_vin_port.vin_toggle"]
+reason = "the toggle only marks vin_clk edges for the loss detector; a release inside its recovery window moves the first toggle by one vin_clk edge, and the toggle reaches the core through its own two flops"
+
 [[extra_bench]]
 top = "castine_extra_tb"
 files = ["$build/eco/src/tb/tb_vout_monitor.sv", "$build/eco/src/tb/tb_spi_dac.sv", "$build/eco/src/tb/tb_reference.sv", "$build/eco/src/tests/extra/castine_extra_tb.sv"]
