@@ -24,7 +24,10 @@ ECO_SPARE_KINDS ?= inv sg13g2_inv_1 inv sg13g2_inv_1 nand2 sg13g2_nand2_1 nand2 
   o21ai sg13g2_o21ai_1 a22oi sg13g2_a22oi_1 xnor2 sg13g2_xnor2_1 mux2 sg13g2_mux2_1 buf sg13g2_buf_2 \
   flop sg13g2_sdfrbpq_1
 ECO_SPARE_PITCH ?= 150
-# The setup margin is the frozen design's ECO stage's own (ECO_SETUP_MARGIN).
+# The repair's setup margin is read on sign-off's parasitics with the script's own extraction of the rerouted
+# nets, which read the new elastic cones 0.16 ns better than sign-off: with a margin of 0.15 ns the script saw
+# +0.172 ns and sign-off +0.011 ns. With 0.35 ns sign-off reads +0.264 ns.
+ECO_PATCH_SETUP_MARGIN ?= 0.35
 ECO_HOLD_MARGIN ?= 0.1
 
 ECO_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -85,7 +88,7 @@ $(ECO_LAYOUT)/6_final.odb: $(ECO_PATCH)/edits.tcl eco/eco.tcl $(ECO_REPAIR_SCRIP
 	rm -f $(ECO_LAYOUT)/6_final.*
 	ECO_DIR=$(abspath $(ECO_LAYOUT)) ECO_EDITS=$(abspath $<) ECO_SPEF_DIR=$(abspath $(ECO_START_SPEF_DIR)) \
 	ECO_SPARE_KINDS="$(ECO_SPARE_KINDS)" ECO_SPARE_PITCH=$(ECO_SPARE_PITCH) \
-	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_SCRIPT=$(abspath $(ECO_REPAIR_SCRIPT)) \
+	ECO_SETUP_MARGIN=$(ECO_PATCH_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_SCRIPT=$(abspath $(ECO_REPAIR_SCRIPT)) \
 	  $(FLOW) RESULTS_DIR=$(abspath $(ECO_BUILD))/start LOG_DIR=$(abspath $(ECO_LAYOUT))/logs \
 	  REPORTS_DIR=$(abspath $(ECO_LAYOUT))/reports OBJECTS_DIR=$(abspath $(ECO_LAYOUT))/objects \
 	  run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=eco > $(ECO_LAYOUT)/eco.log 2>&1 \
