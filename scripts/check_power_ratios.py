@@ -153,13 +153,22 @@ def main():
             groups = read_power(out_dir / "power.rpt")
             annotation = (out_dir / "annotation.rpt").read_text()
             unannotated = int(re.search(r"unannotated\s+(\d+)", annotation).group(1))
+            pins = re.findall(r"^ (\S+)$", annotation.split("Unannotated pins:", 1)[-1], re.M)
         except (ValueError, OSError, AttributeError) as error:
             print("FAIL workload power ratios: %s" % error)
             return 1
-        if unannotated:
-            print("FAIL workload power ratios: %d pins without activity in the power analysis of %s" % (
-                unannotated, run))
+        # The spare cells' outputs drive no net, and their inputs are tied, so they have no activity to take.
+        spares = [pin for pin in pins if pin.startswith("spare_")]
+        if len(pins) != unannotated:
+            print("FAIL workload power ratios: %d unannotated pins counted but %d listed in %s" % (
+                unannotated, len(pins), out_dir / "annotation.rpt"))
             return 1
+        if unannotated > len(spares):
+            print("FAIL workload power ratios: %d pins without activity in the power analysis of %s, such as %s" % (
+                unannotated - len(spares), run, next(pin for pin in pins if not pin.startswith("spare_"))))
+            return 1
+        if spares:
+            print("note: %s: %d unloaded outputs of spare cells have no activity" % (run, len(spares)))
         groups["cells"] = groups["Sequential"] + groups["Combinational"] + groups["Clock"]
         results[run] = (start, end, groups)
 
