@@ -13,7 +13,10 @@ column, dac_invert and the capture mode) from the requirements and the specifica
 its cases are numbered R3. A fourth review worked the reworked clock gating the same way, and its
 cases are numbered G. A fifth review worked the gating and clock structure of release 1.1 (the
 input section woken by its write side, the vin_clk gate, the phase gates and the moved core_clk
-pad) from the requirements and the plan alone, and its cases are numbered P. The fixes are part of the Castine-VSC design plan and the Castine-VSC
+pad) from the requirements and the plan alone, and its cases are numbered P. A sixth review worked the
+plan's sections for the release 1.3 ECO from the requirements, the plan and the specification,
+before the patches were written, and its cases are numbered E. Case E-4 comes from the reset
+section's own analysis. The fixes are part of the Castine-VSC design plan and the Castine-VSC
 interface specification.
 
 Covering tests are runs of the top-level testbench, named by their ``+test=`` argument, and of
@@ -425,10 +428,13 @@ give them.
      - A reset passed to the other side of a crossing asserts asynchronously into core_clk logic that
        it does not clear, so a ring write or a pixel caught at the assertion edge can be half
        applied. This predates release 1.1.
-     - None in release 1.1. Synchronous assertion on the core_clk side is the fix for the next
-       revision. A simulation with delays that sweeps each reset across a write is not run.
-     - none
-     - open (listed in the README)
+     - Release 1.3 ECO: the core_clk side of each crossing samples the other side's pin in the first
+       flop of its ``rst_sync`` and enters reset at a core_clk edge. A simulation with delays that
+       sweeps each reset across a write is not run, and sign-off does not time paths through clear
+       pins.
+     - reset_ring and reset_vin (offset sweeps, which pass on release 1.2 too); netlist trace of the
+       pins' reach into core_clk logic
+     - closed by the release 1.3 ECO
    * - P-4
      - low
      - FIFO at one word per core cycle during the input gate's wake-up.
@@ -475,6 +481,43 @@ give them.
        was no cheaper four sites east.
      - fields and workload (requests between fields with vin_valid low)
      - closed: plan corrected; fields and workload pass
+   * - E-1
+     - medium
+     - The new Line end text has the lines after a cut line unaffected, but a field's first row that
+       gives no output pixel loses the field-start tag, which only the first luma result carries,
+       so the output field is not shown. A 2-pixel or 28-pixel first row followed by legal rows gives
+       one field start over two fields, in release 1.2 and 1.3 alike.
+     - None in the ECO: the field start would have to move on to the first line that gives a
+       pixel. The specification keeps the rule, and the fault is listed.
+     - extra bench: first_row_2, first_row_12 (listed misses); first_row checks the case itself
+     - open (listed in the README)
+   * - E-2
+     - medium
+     - The first draft of the elastic fix kept the slot of the previous line only when its last
+       reads had hit, so a line found at its probe and still incomplete when the next line missed
+       was freed, and the rest of the field came out black where release 1.2 repeats the line.
+     - ``found_slot`` holds the slot of the last line found at a new line, and a miss keeps it.
+     - extra bench: stream_stop_row (fails on the first draft, passes on release 1.3)
+     - closed: stream_stop_row passes
+   * - E-3
+     - low
+     - With the reset taken at a core_clk edge, the core side goes on reading and counting FIFO
+       words for up to 4 cycles after vin_rst_n falls, and the vin_rst_n row gave no tolerance for
+       them, so INPUT_DROPPED could not be judged exactly.
+     - The vin_rst_n row gives the tolerance: up to 4 words leave the FIFO before the core side
+       enters reset and are taken as usual.
+     - reset_vin (eight rows with run = 0, cut at eight offsets)
+     - closed: reset_vin passes
+   * - E-4
+     - low
+     - core_rst_n still asserts asynchronously into two far-side registers that it does not clear,
+       the dropped-word count ``drop_pending`` (vin_clk) at the edge that hands it to the write
+       side and the ring node's response register at the edge that loads a reply, so a core reset
+       on that edge can leave INPUT_DROPPED wrong after the release or corrupt the response in
+       flight.
+     - None: those sides must be reset while their clocks are stopped. The window is one edge.
+     - none
+     - open (listed in the README)
 
 The first review also checked and found sound: the pad counts per side with five VDD and five VSS,
 the pad ring against the die, the core of about 2.65 mm2 with 311 um strips, the keep-out clear of

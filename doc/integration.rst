@@ -285,7 +285,9 @@ Resets
 ======
 
 Each clock domain has its own reset pin. A reset is asserted asynchronously and released through a
-synchronizer in its own clock, so its clock must run for the release to take effect. The clk27 and
+synchronizer in its own clock, so its clock must run for the release to take effect. Since
+release 1.3 the core_clk side of each crossing takes vin_rst_n or ring_rst_n at a core_clk edge, at
+most 30 ns after the pin falls, so these two pins must be held low for at least 15 ns. The clk27 and
 spi_clk registers take the core reset. The crossings (the input FIFO, the ring-to-register
 handshake and the frame-store requests) are reset on both sides by either reset, and stay in reset
 until both are released. At power-up we expect the board to:
@@ -317,7 +319,8 @@ A reset of one domain alone, in operation:
    * - vin_rst_n
      - The input capture, the FIFO and the request path are reset, and fs_drop and fs_repeat go
        low at once. The field under way is cut, and its missing picture lines are underruns up to
-       the next field start. Registers, ring and output raster go on.
+       the next field start. Registers, ring and output raster go on. Since release 1.3 a reset of
+       any length leaves input_lost clear while vin_clk runs.
    * - ring_rst_n
      - The ring node is reset, ring_dout = 0 and a frame under way is lost. A write whose frame has
        ended is applied whole or not at all. Registers, counters and the picture go on.

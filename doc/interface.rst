@@ -852,7 +852,9 @@ has R rows of N pixels. All settings in the table under Programming meet the rul
 * Line end. The last output pixel lies within the input line: H_OFFSET + (out_width - 1) * H_STEP
   <= 65536 (N - 1). The edge repeat after each line's last pixel then lasts at most 6 core cycles
   (H_TAPS = 6), which ends within the EAV and SAV before the next line. A line that reaches
-  further can lose its last output pixels to the next line's first pixel.
+  further can lose its last output pixels to the next line's first pixel, or all of them when the
+  next line starts before its first output pixel is due. The pixels that it does give are as under
+  Horizontal, and the lines after it are not affected. This holds for a field's first row too.
 
 Where requests meet
 ===================
@@ -934,6 +936,14 @@ Shared resources
 Resets
 ------
 
+vin_rst_n and ring_rst_n must be held low for at least 15 ns. The vin_clk and ring_clk sides of
+the input FIFO, of the frame-store request path and of the ring handshake are reset at once, and
+their core_clk sides take the reset at a core_clk edge, at most 30 ns after the pin falls. A
+transfer is therefore taken whole or not at all. A pixel word read from the FIFO before that edge
+reaches the scaler whole, or is counted whole in INPUT_DROPPED, a ring write is applied to every
+bit it writes or to none, and a drop or repeat request launched before that edge is counted in
+DROP_REQUESTS or REPEAT_REQUESTS even when it never reaches the pins.
+
 Each reset alone, asserted in mid-traffic:
 
 .. list-table::
@@ -960,8 +970,11 @@ Each reset alone, asserted in mid-traffic:
        picture stays black until programmed.
    * - vin_rst_n
      - The input capture, both sides of the FIFO and both sides of the request path are reset, and
-       fs_drop and fs_repeat go low at once. Words in the FIFO and words presented are lost and not
-       counted. The core goes on. The field under way is cut: the line being written is abandoned
+       fs_drop and fs_repeat go low at once. Words presented, and words still in the FIFO when its
+       core side enters reset, are lost and not counted. Up to 4 words can leave the FIFO between
+       the pin's fall and that edge, and they are taken as usual. The core goes on, and vin_clk
+       edges are still seen, so a reset of any length sets input_lost only by the field-start rule
+       under Input loss and regain. The field under way is cut: the line being written is abandoned
        and its slot in the elastic buffer released, no later line of that field is written or
        flushed, and the picture lines left are missing (underruns) until the next field start. A
        field request due meanwhile is lost, which leads to a repeat for that output field.
@@ -1025,5 +1038,7 @@ ELASTIC_OVERRUN. A picture line is found when vout starts reading it if its firs
 written and its write has not been abandoned. Otherwise it is counted in ELASTIC_UNDERRUN and
 replaced as given under Active words. A word that is not in the buffer when it is read, after the
 line has started, is shown black. The line's last pixel reaches the buffer only with the next
-line's timing code, so a line is usually still being written when it starts to be shown. Underruns are counted only in an output
-field whose input field has started.
+line's timing code, so a line is usually still being written when it starts to be shown.
+Underruns are counted only in an output field whose input field has started, which the chip takes
+to be the moment the first word of that field's first picture line is written to the elastic
+buffer.

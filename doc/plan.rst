@@ -223,7 +223,10 @@ Each domain has its own reset pin (core_rst_n, vin_rst_n, ring_rst_n), asserted 
 released through ``rst_sync`` in its clock. The clk27 and spi_clk registers take the core reset.
 Every crossing (the input FIFO, the ring-to-register handshake and the frame-store request path)
 is reset on both sides when either reset is asserted, the other side's reset being passed across
-through ``rst_sync``, and both sides stay in reset until both are released. A transfer interrupted
+through ``rst_sync``, and both sides stay in reset until both are released. Since the release 1.3 ECO the
+core_clk side of each crossing takes the other side's pin through the first flop of its
+``rst_sync``, so it enters reset at a core_clk edge. The vin_clk and ring_clk sides keep the
+asynchronous assertion, because their clocks can stop. A transfer interrupted
 by a reset is dropped, never half-applied, and no port accepts a transfer while the logic behind
 it is in reset. The outcome of each reset alone is specified in the interface specification.
 
@@ -1164,3 +1167,204 @@ The figures are those of release 1.1, from one ``make signoff`` of a clean check
      - no marker in the kit's deck (591 rules and density), LVS clean
    * - ECO stage
      - ran on sign-off's parasitics and changed no cell, since setup held its 0.15 ns margin
+
+Release 1.3 ECO
+===============
+
+Release 1.3 is release 1.2's routed layout with a functional ECO for five design faults. The RTL,
+the layout scripts and the sign-off configuration of release 1.2 stay as they are, so make rebuilds
+its database. The fixes are RTL patches in eco/, which make applies to a copy of the repository
+under the build folder. The copy is synthesized by the frozen design's script and stands as the
+reference for sign-off's equivalence check.
+
+No tool computes a functional patch, so we derive it. eco/patch_netlist.py compares the frozen
+synthesized netlist with the new one point by point: every register input, clock-gate enable,
+output port and macro pin. Each net gets a truth-table signature that absorbs buffers, inverter
+pairs, sizes and pin swaps, and a 2,048-pattern simulation vector. Pairs that simulation cannot
+tell apart are proved by the equivalence checker. Synthesis restructures logic far from a change,
+so most points differ in structure and are proved equal. The changed points get their new cones,
+built on the layout's own nets wherever one has the function needed. eco/eco.tcl then edits the
+frozen final database:
+
+* it adds, removes and reconnects cells by name, and gives a new register a scan twin on the leaf
+  clock net of its gate, stitched into the nearest chain;
+* it places new cells in free sites near their loads, with every start cell locked;
+* it places the spare cells (below);
+* it reroutes the changed nets alone (incremental global route, the wires of each touched net
+  removed, detailed route);
+* it repairs any setup, hold, slew or capacitance miss that the edit causes, without moving cells;
+* it fills and writes the database, DEF, netlist, SDC and parasitics. The GDS gets the seal ring
+  and fill as for the frozen design.
+
+The design review table holds the review of these sections (cases E-1 to E-4).
+
+Reset assertion across the crossings
+------------------------------------
+
+*Rule.* A transfer interrupted by a reset is dropped, never half-applied (Clocks, resets and
+modes; interface specification, Resets). Release 1.2 cleared the core_clk side of the input FIFO,
+of the request path and of the ring handshake straight from ``vin_rst_n & core_rst_n`` or
+``ring_rst_n & core_rst_n`` (review case P-3). In its synthesized netlist vin_rst_n reached 149
+core_clk register and clock-gate inputs through those clears and ring_rst_n 7, so a counter,
+``u_regs.bus_valid_q`` or a pixel word could take a half-settled value at the edge where the clear
+landed.
+
+*Change.* ``rst_sync`` gains the input ``rst_n_sampled``, which feeds its first flop in place of the
+constant 1. The three core-side instances (``u_vin_port.u_rst_rd``, ``u_elastic.u_request.u_rst_sync``,
+``u_ring_node.u_link_core_rst``) are cleared by core_rst_n alone and sample the other side's pin.
+The other seven instances tie the input high. Release is unchanged, and the core side now enters
+reset two or three core_clk edges after the pin falls. The reset synchronizers stay out of the scan
+chains, and the pins still reach only reset synchronizers, at a first stage's D.
+
+*Gates.* Nine pin reconnections and one tie cell freed. No register is added or removed.
+
+*Test.* reset_ring sweeps ring_rst_n over ten offsets within a core_clk period around the write's
+first core_clk edges, and reset_vin sweeps vin_rst_n over eight offsets across a pixel word and
+over eight rows with run = 0. Each transfer must be whole or absent, and INPUT_DROPPED must keep
+the tolerance of the vin_rst_n row. Both pass on release 1.2 too, since simulation without delays
+cannot show a half-settled value. The fault shows in the netlist instead: in release 1.3's
+resynthesis neither pin reaches a core_clk register input other than a synchronizer's first stage.
+
+Input loss during an input reset
+--------------------------------
+
+*Rule.* The input is lost when no vin_clk edge is seen for 1 us (interface specification, Input
+loss and regain). vin_rst_n does not stop vin_clk, yet release 1.2 held the activity toggle
+``vin_toggle`` in that reset, so an input reset longer than 1 us set input_lost.
+
+*Change.* ``vin_toggle`` is cleared by the core's own synchronized reset (``u_rst_core``) in place of
+the input reset, so it runs through an input reset. It still crosses into the core through its two
+flops.
+
+*Gates.* One pin reconnection.
+
+*Test.* reset_vin holds its first input reset for 2,088 ns (it was 20 vin_clk cycles). On release
+1.2 it fails with STATUS.input_lost set and field 0 black.
+
+Horizontal line parity after a line with no output
+--------------------------------------------------
+
+*Rule.* A line that breaks the line-end rule may lose its last output pixels, and nothing more
+(interface specification, Programming rules, Line end). ``hscale`` toggled ``line_parity`` at every
+line start, even when the line closed gave no output, so a cut row of 600 pixels followed by one
+of 2 gave the next row the parity of the 600-pixel row. The merge then paired that row's chroma with
+the leftover luma of the cut row and its queue overflowed.
+
+*Change.* ``line_parity <= line_parity ^ ~luma_first``: a line that gave no luma result keeps the
+parity of the line before it. Every legal line fires its first luma before the next line starts,
+so legal streams toggle as before.
+
+*Gates.* The inverter on ``line_parity``'s D becomes an xnor2 of ``line_parity`` and
+``u_phase_luma.first``.
+
+*Test.* illegal_step sends rows of 600, 2, L and 600 pixels at a 31-pixel offset at the full input
+rate, for L = 26 and every even length from 30 to 48, and then compares a field exactly. Release 1.2
+stops on the merge's "luma queue overflow" assertion.
+
+Late field of the matching parity
+---------------------------------
+
+*Rule.* A field that starts after its output field's first window line is shown, with an underrun
+for each picture line not yet written when it is read (interface specification, Where requests
+meet), and no line of it may be lost to an overrun. Release 1.2 freed a slot only when the reader
+found the next line. In a late field every read misses, so lines behind the reader kept their
+slots, line 4 overran, a drop was raised, and the next field was black.
+
+*Change.* All in ``elastic``:
+
+* at every new line the reader releases the lines behind it, found or not, except the last line
+  found at a new line (the new register pair ``found_slot``), which it repeats when the next line is
+  missing;
+* a line that the reader has already passed is not taken (``line_passed``, a 9-bit comparison of the
+  line number with the reader's), so a field of any lateness gives underruns only;
+* every kept field starts with four free slots (``field_restart``).
+
+The interface specification now says when a field counts as started for the underrun count (the
+first word of its first picture line in the buffer).
+
+*Gates.* Two registers added (``found_slot``), with the cones of the slot release, the keep decode
+and the comparison.
+
+*Test.* The extra bench's late_field_match, answered three lines late, expects exactly 6 underruns
+from its line-by-line model, no drop, no overrun and field 1 whole. Release 1.2 gives 2 drops, 12
+overruns and a black field 1. Fields answered 4 to 9 lines late give underruns only, and the new
+run stream_stop_row checks that a line found and then cut is repeated (review case E-2).
+
+Checks before reset
+-------------------
+
+*Rule.* The core's state is defined only once its reset has acted, and a check that judges earlier
+fails on states that the chip never has to handle. From a random start ``a_no_duplicate_tag`` of
+``elastic`` could fire before the reset had reached the slot table, and so could checks of
+``castine_core``, ``hscale``, ``hscale_merge``, ``vscale`` and the SRAM wrappers.
+
+*Change.* Each module's checks wait for the first falling edge of their reset (``reset_seen``). The
+pixel check of ``castine_core`` also waits for the input read side's reset.
+
+*Gates.* None. The resynthesized netlist is identical without this patch and with it.
+
+*Test.* ``make check-random-start`` runs the sd run from random two-state starts of the chip, seeds 1
+to 5, and fails on any check that fires. Release 1.2 fails with seeds 2, 3 and 5.
+
+Targets
+-------
+
+The patch script, run on the five patches against release 1.2's final layout, finds 342 changed
+compare points: 340 registers whose next state changes with their enable as it is, 2 new
+registers (``found_slot``) and no removed one. It reuses 49 of the layout's clock gates with a new
+enable and creates none, and moves 2 clock pins. Its cells are those of the new cones:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - cells
+     - count
+   * - inv_1 (75 of them only complement a layout net)
+     - 90
+   * - nor2, nand2, o21ai, a221oi, a21oi, a22oi, nand3, nor3, nor2b, nor4
+     - 37, 21, 17, 12, 11, 10, 10, 9, 8, 8
+   * - and2, nand3b, a21o, nand4, nand2b, or2, and3, xnor2, xor2
+     - 7, 5, 4, 4, 3, 2, 1, 1, 1
+   * - scan flops (dfrbpq swapped to sdfrbpq)
+     - 2
+   * - removed: cells of the frozen layout left without loads
+     - 211
+
+The ECO's targets follow, and signoff/castine-eco.toml holds them as goals:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - figure
+     - target
+     - derivation
+   * - cells_added
+     - at most 1,700
+     - 264 for the patch, 1,160 spares and up to 250 for the timing repair
+   * - cells_removed
+     - at most 250
+     - the 211 cells that the patch leaves without loads
+   * - nets_rerouted
+     - at most 1,700
+     - the 547 changed nets, the spares' tie nets and the repair's nets, with their neighbours'
+       wires that the router redraws
+   * - cells_moved
+     - 0
+     - every start cell is locked while new cells are placed and repaired
+
+Spare cells
+-----------
+
+A bank of spare cells serves later metal-only changes. Its kinds are those that this ECO used most
+and those that common fixes need: an inverter, NAND2 and NOR2 (two each), AND2, OR2, A21OI,
+O21AI, A22OI, XNOR2 for a parity or comparison, MUX2 for an enable, BUF_2 for a long net, and one
+scan flop (sdfrbpq_1) for a state bit. One cluster of these 15 cells and their 5 tie cells sits at
+each point of a 150 um grid over the standard-cell area, clear of the SRAM column and its
+channels, of the keep-out with 20 um to spare and of the pads, so that a point of the logic away
+from those lies within about 110 um of a cluster. That gives 58 clusters and 1,160 cells. Every
+input is tied low, through one tielo for each 8 pins, the flop's clock, data, reset and scan pins
+included. The cells are named ``spare_<kind>_<n>`` and are
+marked dont_touch, and sign-off's structure and equivalence checks take all of them without an
+entry. The layout picture of the ECO shows them beside the ECO's own cells.
