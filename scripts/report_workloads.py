@@ -20,8 +20,9 @@ GROUPS = ["Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"]
 NUMBER = r"[-+0-9.eE]+"
 
 # Pins that the bench's activity cannot name: the router's antenna diodes, which are not in the final netlist,
-# and the bond pads, which have no power model.
-UNNAMED_PINS = re.compile(r"^(ANTENNA_\d+/A|IO_BOND_\S+/pad)$")
+# the bond pads, which have no power model, and the outputs of the ECO's spare cells (spare_<kind>_<n>), which
+# drive no net and whose inputs are tied. An input pin of a spare cell is not among them.
+UNNAMED_PINS = re.compile(r"^(ANTENNA_\d+/A|IO_BOND_\S+/pad|spare_[a-z0-9]+_\d+/(X|Y|Q))$")
 
 
 class Failure(Exception):
@@ -240,7 +241,7 @@ def main():
     power = {}
     for run in WORKLOADS:
         power[run] = cell_power(args, run, work)
-        print("power of %s: %.0f s, %d pins without activity (antenna diodes and bond pads)" % (
+        print("power of %s: %.0f s, %d pins without activity (antenna diodes, bond pads and spare outputs)" % (
             run, power[run]["seconds"], power[run]["unnamed"]))
 
     # IR DROP
