@@ -19,8 +19,10 @@ still names release 1.0 (commit cc9fe88), which was built the same way. Release 
 4389626) changed only the testbench and the scan capture check, and its ``make signoff`` rebuilt
 the same layout, so the figures of release 1.1 hold for it.
 
-Release 1.2 is signed off: its ``make signoff`` and ``signoff run --release`` end SIGNOFF PASS,
-and every check of the project's own passes. The open items are listed at the end.
+Release 1.3 is release 1.2's layout with a functional ECO that fixes five design faults (Castine-VSC
+design plan, Release 1.3 ECO). Its changes at the ports are given under Resets and Changes in
+release 1.3 below, and its spare cells under Spare cells. Its status and figures are those of the
+run record "Release 1.3". The open items are listed at the end.
 
 Die and supplies
 ================
@@ -555,6 +557,8 @@ In operation test_mode and scan_en are tied low.
   vin_data[9:0] to scan_out[9:0] on vout_data[9:0], chains 0 to 7 on core_clk, chain 8 on vin_clk
   and chain 9 on ring_clk. One cycle with scan_en = 0 captures. In release 1.1 chains 0 to 6 hold
   610 flops each, chain 7 holds 603, chain 8 holds 549 and chain 9 holds 100, so 5,522 in all.
+  Release 1.3 stitches its two new flops into the nearest core_clk chain, so 5,524 in all. The 58
+  spare flops are in no chain.
   The project's scan shift check on its final netlist shifted through all ten chains. Its scan
   capture check loads 17 patterns, one from an LFSR and 16 that a solver derives from the clock
   gates' enable logic so that each of the 468 gates opens in at least one pattern, and gives each
@@ -614,19 +618,59 @@ folder. They are built, never committed.
      - the constraints of each mode as one file, with the shared clock, port and crossing files
        written in where the mode sources them
 
-* ``make signoff`` copies the ECO's files over the final layout, so the views are built after it.
+* The views come from the functional ECO's layout, which ``make views`` builds first.
 * The workload power and IR report (``make power-report``) is a separate target, outside
   ``make views`` and ``make checks``.
+
+Changes in release 1.3
+======================
+
+What a legal use shows at the ports is unchanged, apart from these:
+
+* vin_rst_n and ring_rst_n must be held low for at least 15 ns. The core_clk side of each crossing
+  takes them at a core_clk edge, at most 30 ns after the pin falls, so a pixel word, a ring write
+  or a drop or repeat request is taken whole or not at all. Up to 4 words can leave the input FIFO
+  between the pin's fall and that edge, and they are taken as usual.
+* An input reset of any length leaves STATUS.input_lost clear while vin_clk runs. Release 1.2 set
+  it after 1 us of input reset, so the output went black until the next field start.
+* A field that starts after its output field's first window line, of the right parity, is shown
+  with an underrun for each picture line not yet written when it is read, however late it is.
+  Release 1.2 could overrun, raise a drop and leave the next field black.
+* A line that breaks the line-end rule at the full input rate loses only its own last output
+  pixels. Release 1.2 could pair the earlier line's luma with the next line's chroma.
+* ELASTIC_UNDERRUN counts from the moment the first word of the field's first picture line is
+  written to the elastic buffer, as the interface specification now says.
+
+Spare cells
+===========
+
+Release 1.3 carries 1,160 spare cells for later metal-only changes, in 58 clusters on a 150 um grid
+over the standard-cell area, clear of the SRAM column and its channels, the keep-out and the pads.
+Each cluster holds two each of sg13g2_inv_1, sg13g2_nand2_1 and sg13g2_nor2_1, one each of
+sg13g2_and2_1, sg13g2_or2_1, sg13g2_a21oi_1, sg13g2_o21ai_1, sg13g2_a22oi_1, sg13g2_xnor2_1,
+sg13g2_mux2_1, sg13g2_buf_2 and sg13g2_sdfrbpq_1, and five sg13g2_tielo cells that tie every
+input low. They are named spare_<kind>_<n>, their outputs drive nothing, and the netlist and DEF
+handed on carry them. A change takes a cluster's cells by name, disconnects their inputs from the
+tie net and routes them on the metal layers alone. The layout picture of the ECO (runs/) shows
+the clusters in yellow and the ECO's own cells in green.
 
 Open items
 ==========
 
-* A late field of the matching parity, answered three lines after its output field's first
-  picture line, gives elastic overruns and a drop and leaves the next output field black, where the
-  interface specification gives underruns only.
-* An input reset held longer than 1 us sets input_lost although vin_clk keeps running, so a board
-  should keep vin_rst_n pulses shorter than that, or expect the output to go black until the next
-  field start.
+* A field whose first row gives no output pixel (a row that breaks the line-end rule just ahead of
+  the field's first picture row) loses its field start, so that output field is not shown. The
+  specification's line-end rule says that the lines after a cut line are unaffected.
+* A field that starts late and is the first after an input loss or a core reset overruns the elastic
+  buffer and raises a drop, so the next field arrives in the wrong parity and stays black one field
+  longer than the specification gives.
+* A stream that stops one row after a picture line that was found and cut can leave the next
+  missing line in a slot, so a later line overruns and raises a drop.
+* At the full input rate, legal rows of 750 pixels at an H_OFFSET of 29 lose their last 2 pixels in
+  every second row, because the input FIFO leaves only 3 idle cycles between some rows where the
+  chroma flush needs 4. This was found while the ECO was planned, in release 1.2 and 1.3 alike.
+* core_rst_n still asserts asynchronously into the dropped-word count on the vin_clk side and into
+  the ring node's response register, so a core reset on the one edge that loads either can leave
+  INPUT_DROPPED wrong after the release or corrupt the response in flight.
 * Every SRAM power figure, and each total and drop that includes it, is an estimate from the SRAMs'
   own Liberty.
 * The drop is static. The dynamic drop at the edges where the eleven SRAMs switch together, and the

@@ -156,6 +156,17 @@ extraction. The records of the runs that decided something stand beside this tab
      - 0
      - 0 (and 0 with the kit's extra rules)
      - 660,572 um2 (37,175 cells)
+   * - release 1.3
+     - functional ECO on release 1.2's final layout by make signoff of a clean checkout with the
+       lock: the ECO configuration's whole run (SIGNOFF PASS), then signoff run --release
+       (SIGNOFF PASS, 32 passed); every own check passed on the ECO's layout
+     - commit 1b0c2c4
+     - +0.264
+     - 0
+     - +0.095
+     - incremental: 2 gcell edges 2 tracks over the reserve, with free tracks
+     - 0 (and 0 with the kit's extra rules)
+     - 676,619 um2 (38,583 cells, 1,160 of them spares)
 
 (1) The kit's density rules fail without Activ and GatPoly fill, and a row of faults lies along
 y = 2125 um. The record of the first whole sign-off run gives the details.

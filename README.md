@@ -4,128 +4,116 @@ Castine-VSC is a genlocked HD-to-SD down-converting video scaler, built as a ful
 SG13G2. It takes 1080i or SD 4:2:2 10-bit video from a frame store, scales it down with 64-phase
 polyphase filters (6 taps horizontally, 4 vertically) and sends a 525- or 625-line BT.656 picture
 to an SD encoder, with the output raster locked to house reference through an external VCXO. The
-core runs at 135 MHz and holds 25,360 standard cells after synthesis (37,175 after layout) and 11
-SRAMs inside an 84-pad ring on a 2,160 x 2,880 um die. The design is described in the Castine-VSC
+core runs at 135 MHz and holds 25,377 standard cells after synthesis (38,583 after layout, 1,160
+spare cells among them) and 11 SRAMs inside an 84-pad ring on a 2,160 x 2,880 um die. The design is described in the Castine-VSC
 design plan, its ports and registers in the Castine-VSC interface specification, and its use on a
 board in the Castine-VSC integration notes, all in doc/.
 
-![Layout after routing](runs/castine_final.png)
+![Release 1.3 after routing, the ECO's cells in green and the spare cells in yellow](runs/castine_eco.png)
 
-**Release 1.2 is commit 4389626. Status: signed off.** Release 1.2 is release 1.1's design (RTL
-and layout scripts unchanged, the same layout) with a testbench that catches the release bar's
-mutants and a scan capture check that gives every chain capture edges. One `make signoff` of a
-clean checkout of that commit, beside the locked specification files so that the lock check runs,
-ends with SIGNOFF PASS from the sign-off command (30 checks passed, the lock check among them),
-and the own checks all pass, scan capture among them. `signoff run --release` on its build ends
-SIGNOFF PASS as well (30 passed), with the own testbench alone catching 27 of the 30 mutants and
-16 of 20 in control logic. The kit's extra DRC rules passed on the same layout (863 rules, 0
-markers), and CI (`.ci/run`) passed on the release commit in 20 minutes. No item is pending. The
-figures below come from those runs (run record "Release 1.2"), with release 1.1 (commit b7b8cd2)
-for comparison.
+**Release 1.3 is commit 1b0c2c4. Status: signed off.** Release 1.3 is release 1.2's routed layout
+with a functional ECO for the five design faults that release 1.2 listed (design plan, Release 1.3
+ECO). Release 1.2's RTL, layout scripts and configuration stay as they were, and make rebuilds its
+database. The RTL and test changes are patches in eco/ that make applies to a copy, and the layout
+change is a script on release 1.2's final database, with a bank of spare cells for later metal-only
+changes. signoff/castine-eco.toml is the ECO's configuration, with the same locked limits, a
+[frozen] table on release 1.2's layout and the ECO's own targets. One `make signoff` of a clean
+checkout of that commit rebuilt release 1.2's layout (its final DEF byte for byte), ran the ECO on
+it, and ended SIGNOFF PASS both in the ECO configuration's whole run and in its `--release` run,
+each in a folder of its own; every own check and the power report then passed on the ECO's layout
+and netlist, the extra bench with its 3 listed misses, and the kit's extra DRC rules found 0 markers
+on the same layout. The figures below come from that run (run record "Release 1.3"), with release
+1.2 (commit 4389626) for comparison.
 
 ## Targets and results
 
-| target | specification | release 1.2 | release 1.1 | run | status |
+| target | specification | release 1.3 | release 1.2 | run | status |
 |---|---|---|---|---|---|
-| core clock | 135 MHz (7.407 ns), setup at slow 1.08 V 125 C with OCV, 0.22 ns uncertainty | setup slack +0.435 ns, before and after the ECO stage (which changed nothing) | +0.435 ns | sign-off | met |
-| hold | slow and fast corners, 50 ps uncertainty | +0.098 ns at the fast corner in func and bist, +0.104 ns in shift and capture | +0.098 and +0.104 ns | sign-off | met |
+| core clock | 135 MHz (7.407 ns), setup at slow 1.08 V 125 C with OCV, 0.22 ns uncertainty | setup slack +0.264 ns | +0.435 ns | sign-off | met |
+| hold | slow and fast corners, 50 ps uncertainty | +0.102 ns at the fast corner in func and bist, +0.095 ns in shift and capture | +0.098 and +0.104 ns | sign-off | met |
 | throughput | at least 1.0 input pixel per core cycle | 1.0 | 1.0 | bench `+test=rate` | met |
-| cells | about 32,000 standard cells, 11 SRAMs (planned 25,500 after synthesis at 6 taps) | 25,360 after synthesis, 37,175 placed; 11 SRAMs, 84 pads | same | sign-off | as planned |
+| cells | about 32,000 standard cells, 11 SRAMs (planned 25,500 after synthesis at 6 taps) | 25,377 after synthesis, 38,583 placed with 1,160 spares; 11 SRAMs, 84 pads | 25,360 and 37,175 | sign-off | as planned |
 | die | at most 6,220,800 um2 (2,160 x 2,880 um) | 6,220,800 um2, core 1,408.8 x 1,878.7 um | same | sign-off | met |
-| utilization | start at 53 % | 58.8 % placed (the SRAM column sets the core) | 58.8 % | sign-off | as designed |
-| clock gating | at least 90 % of flops behind a gate | 97.8 % of 5,543 | 97.8 % of 5,543 | own check | met |
-| idle power | at most 15 % of full-load cell power | 11.2 % (1.62 of 14.44 mW) | 11.2 % (1.62 of 14.44 mW) | own check | met |
-| SD power | at most 40 % of full-load cell power | 36.5 % (5.27 mW) | 36.5 % (5.27 mW) | own check | met |
-| SRAM enables | only on access cycles, in each workload | no enable or clock edge off an access in 3 workloads | same | own check | met |
-| static IR drop | 2 % per rail at 1.25 x full load | 0.191 % on VDD and 0.121 % on VSS at full load (sign-off); 0.239 % and 0.152 % at 1.25 x (own report, SRAMs on their Liberty power) | 0.191 % and 0.121 % (sign-off); 0.239 % and 0.152 % at 1.25 x | sign-off, own report | met |
+| utilization | start at 53 % | 59.5 % placed (the SRAM column sets the core) | 58.8 % | sign-off | as designed |
+| clock gating | at least 90 % of flops behind a gate | 96.8 % of 5,603 (58 spare flops among them) | 97.8 % of 5,543 | own check | met |
+| idle power | at most 15 % of full-load cell power | 11.2 % (1.62 of 14.47 mW) | 11.2 % (1.62 of 14.44 mW) | own check | met |
+| SD power | at most 40 % of full-load cell power | 36.6 % (5.29 mW) | 36.5 % (5.27 mW) | own check | met |
+| SRAM enables | only on access cycles, in each workload | none of 11 enabled off an access, in 3 workloads | same | own check | met |
+| static IR drop | 2 % per rail at 1.25 x full load | 0.190 % and 0.121 % (sign-off); 0.239 % and 0.152 % at 1.25 x | 0.191 % and 0.121 % (sign-off); 0.239 % and 0.152 % at 1.25 x | sign-off, own report | met |
 | output latency | at most 6 core cycles | 3 | 3 | own check | met |
-| BIST | simulated on the final netlist | March C- passes on all 11 SRAMs; a planted fault fails its SRAM alone | same | own check, sign-off gatesim | met |
-| scan | chains flushed on the final netlist | 10 chains, 5,522 flops; shift passes, and 17 capture patterns clock every chain and open all 468 gates | capture check failed on chain 7 | own checks | met |
-| reset | no control output unknown after reset | none, on RTL and both netlists | same | own check | met |
-| global route | no overflow before detailed routing | 0 in the final congestion report | 0 | layout | met |
-| DRC | kit deck, no waiver | 0 markers (591 rules and density); the kit's extra rules 0 markers (863 rules) | 0 markers, extra rules not run | sign-off, castine-extra | met |
+| BIST | simulated on the final netlist | March C- passes on all 11; each planted fault fails its SRAM alone | same | own check, sign-off gatesim | met |
+| scan | chains flushed on the final netlist | 10 chains, 5,524 flops, 17 capture patterns opening 468 of 468 gates | 10 chains, 5,522 flops, 17 capture patterns | own checks | met |
+| reset | no control output unknown after reset | none unknown on the RTL, synthesized and final netlists | same | own check | met |
+| checks before reset | no assertion judges a random start state | 0 of 5 seeds fail | 3 of 5 seeds fail | own check | met |
+| DRC | kit deck, no waiver | 0 markers (591 rules and density); the extra rules (863) 0 markers | 0 markers; extra rules 0 markers | sign-off | met |
 | LVS | clean | 23 of 23 items pass | 23 of 23 | sign-off | met |
-| coverage | 90 % of lines and branches | 97.0 % lines, 94.7 % branches by the own bench alone | 96.6 % and 94.4 % by the own bench | sign-off | met |
-| mutants | 85 % of all, 70 % in control logic | 90 % (27 of 30) and 80 % (16 of 20) by the own bench alone | 80 % (24 of 30) and 70 % (14 of 20) by the own bench | sign-off | met at the release bar |
+| coverage | 90 % of lines and branches | 97.0 % lines, 94.7 % branches by the own bench alone, on the patched copy | 97.0 % and 94.7 % | sign-off | met |
+| mutants | 85 % of all, 70 % in control logic | 86.7 % (26 of 30) and 75.0 % (15 of 20) by the own bench alone, on the patched copy | 90 % (27 of 30) and 80 % (16 of 20) | sign-off | met at the release bar |
+| ECO cells added | the plan's target, at most 1,700 | 1,619 (the patch's cells, 1,160 spares and the repair's buffers) | no ECO | sign-off frozen | met |
+| ECO cells removed | at most 250 | 211 | no ECO | sign-off frozen | met |
+| ECO nets rerouted | at most 1,700 | 1,533 | no ECO | sign-off frozen | met |
+| ECO cells moved | 0 | 0 | no ECO | sign-off frozen | met |
 
 ## What is closed and what is open
 
-The RTL was frozen at commit d3552aa, and release 1.1's RTL is now locked with the specification's
-limits. Every change since names its reason (a sign-off report, a review case or a failing test)
-in its commit.
+Release 1.2's RTL is locked with the specification's limits and stays as it is. Release 1.3's
+changes are the patches in eco/, each with the reason for it in the plan's ECO sections and in its
+commit.
 
-Closed:
+Closed in release 1.3 (design plan, Release 1.3 ECO; run record "Release 1.3"):
 
-- The whole RTL at full size with all eleven SRAMs and the 84-pad ring, with the design's own
-  testbench of twelve runs and an extra bench of ten runs beside it (loss and regain of the input,
-  the first and last lines of both fields, streams that stop inside a row, sparse words, sections
-  shut during coefficient loading and BIST, field cuts, a late field and the reference path's edge
-  arithmetic). Both pass on the RTL, and the own one in sign-off's gatesim on the synthesized and
-  final netlists from random and all-ones starts.
-- Mutants at the release bar (run record "Release 1.2"): the own testbench now checks the repeat
-  rule after a late field, the slicer's edge arithmetic on known samples, a field of cut lines
-  before a compared field, and the line-overrun count at a stray field, and each reset runs alone
-  in mid-traffic with a ring access ending in the first cycle after its release. It catches
-  27 of 30, and 16 of 20 in control logic, of the mutants drawn from the RTL. The three survivors (coef_c's clock-gate enable
-  stuck high, scan_en stuck low at its pad, the ring link's core-side reset synchronizer never
-  reset) change nothing that the interface specification places at a port, as the record explains.
-- Scan capture: the check loads 17 patterns, 16 of them solved from the clock gates' enable logic,
-  so that all 468 gates open and every flop of the ten chains is clocked in some pattern; every
-  captured value matches the netlist.
-- The kit's extra DRC rules on the release layout: 863 rules and density, 0 markers, in 72 minutes.
-- Power recovered for release 1.1 (run record "Power recovery for release 1.1", plan sections
-  Gates and Power budget): the input section woken by its write side, a vin_clk gate behind the
-  capture stage, phase gates for vout and the reference path, shared event gates for the flags
-  that run in idle, and the elastic gate opened by the vertical filter's output. SD fell from
-  47.3 % to 36.5 % of full load and idle from 14.9 % to 11.2 %, and full load from 16.29 to
-  14.44 mW.
-- A fifth review of the changed gating (cases P-1 to P-9 of the Castine-VSC design review), with
-  its cases covered by runs or listed; DR-3, DR-8 and DR-12 closed.
-- The interface specification gives the outcome of INPUT_DROPPED for a field with no request
-  during BIST, of LINE_OVERRUN at a field start with lines still due, and of the point at which a
-  raster register write takes effect, and says which words count as dropped while the input is
-  lost.
-- The ECO stage times the ports as sign-off does, and the handed-off database and DEF keep the
-  keep-out's placement and routing blockages (integration notes, Keep-out).
-- Crossings, constraints, electrical rules, routing, antennas, the grid, LVS, DRC, coverage and
-  mutants in sign-off's whole run; clock gating, SRAM enables, reset, scan shift and capture, BIST
-  with planted faults, output latency, clock trees and the power ratios in the own checks.
-- Equivalence of the netlists with the RTL. Sign-off compares them in functional mode (scan_en and
-  test_mode low). It proves the final netlist equal to the synthesized one at every compare point,
-  and the synthesized netlist equal to the RTL at all but 328 of 19,750 compare points. Those it
-  compares in 64 random runs of 20,000 cycles, with no difference. They are the next states of
-  the product registers of the three filters. The project's equivalence proof (`make equiv`)
-  proves that the synthesized netlist in every mode, and the placed netlist in functional mode, can
-  replace the RTL at the 18 outputs and the SRAM input pins, with registers matched freely, so it
-  covers those product registers only through what reaches the pins.
+- A late field of the matching parity now gives underruns only, however late it is answered. The
+  elastic buffer releases the lines behind the reader at every new line, keeps the last line found
+  for a repeat, and takes no line that the reader has passed. late_field_match passes and has left
+  the list of misses.
+- Review case P-3: the core_clk side of each crossing takes vin_rst_n or ring_rst_n at a core_clk
+  edge, so a pixel word or a ring write is taken whole or not at all. The offset sweeps in reset_vin
+  and reset_ring pass on release 1.2 too, since simulation without delays cannot show a half-settled
+  value; the fault was shown by a trace of the netlist, and a gate simulation with the layout's
+  delays was not run.
+- An input reset of any length leaves input_lost clear while vin_clk runs (reset_vin holds it
+  2.1 us).
+- Lines that break the line-end rule at the full input rate no longer trip the merge's luma queue
+  overflow: a line with no output keeps the line parity. illegal_step sends rows of 600, 2, 26 to
+  48 and 600 pixels before a compared field.
+- No check of the RTL judges before reset has acted; ``make check-random-start`` runs five random
+  starts.
+- Review cases E-1 to E-4 from the review of the ECO sections are in the design review table.
+  E-2 (a found line freed by the first draft) and E-3 (a tolerance for the words taken after
+  vin_rst_n falls) are closed.
+- The ECO's sign-off: the [frozen] table holds ports, pins, pin order, outline and placement, the
+  211 removed cells named with their reason; equivalence with the resynthesized patched RTL at
+  every compare point; the patched bench in gate simulation of both netlists; and the own checks on
+  the ECO's layout. The spare bank (58 clusters of 15 cells and their tie cells) passes sign-off's
+  structure and equivalence checks without an entry.
 
-Open (the RTL is locked, so the design faults below are listed, not fixed):
+Open:
 
-- A late field of the matching parity, answered three lines after its output field's first picture
-  line, gives elastic overruns and a drop and leaves the next field black, where the interface
-  specification gives underruns only. The extra bench's late_field_match shows it, and stays in as
-  a listed miss (tests/extra/misses).
-- Review case P-3: a reset passed to the other side of a crossing asserts asynchronously into
-  core_clk logic, so a ring write or pixel caught at the assertion edge can be half applied.
-- An input reset held longer than 1 us sets input_lost although vin_clk runs on, because the
-  vin_clk activity toggle is held in that reset; the interface specification makes input loss
-  1 us without a vin_clk edge. reset_vin uses a 20-cycle reset, and one of 80 cycles fails.
-- Lines that break the line-end rule at the full input rate can trip the horizontal merge's "luma
-  queue overflow" assertion, where the specification accepts such settings and allows only the
-  cut line's last pixels to be lost. Where a cut line gives no output at all, the merge's one-bit
-  line parity could pair the earlier line's leftover luma with the next line's chroma (seen in an
-  internal trace, not at the ports).
-- The elastic buffer's assertion a_no_duplicate_tag fires before reset when the RTL is simulated
-  from a random start. Sign-off's runs start defined, and its netlist and mutant builds carry no
-  assertions.
+- Review case E-1: a field whose first row gives no output pixel loses its field start, so that
+  output field is not shown. The extra bench's first_row_2 and first_row_12 show it and are
+  listed misses.
+- A stream that stops one row after a found and cut picture line can leave the next missing line
+  in a slot, so that a later line overruns and raises a drop (extra bench stream_stop_next_row, a
+  listed miss). The first field after an input loss or a core reset, when it starts late, still
+  overruns and stays black one field longer than the specification gives.
+- At the full input rate, legal rows of 750 pixels at an H_OFFSET of 29 lose their last 2 pixels
+  in every second row (found while the ECO was planned, in release 1.2 and 1.3 alike; no test
+  yet).
+- Review case E-4: core_rst_n still asserts asynchronously into the vin_clk side's dropped-word
+  count and the ring node's response register.
+- The core_clk registers that the crossed resets now clear at a clock edge are timed through
+  their clear pins by neither the layout flow nor sign-off. On release 1.2's layout the path from
+  the input read side's reset flop to INPUT_DROPPED took 7.35 ns at the slow corner, and release
+  1.3 does not rebuild that reset tree.
+- Mutant survivors on the patched copy: 20 (the merge's stale-luma drop, whose lines the bench
+  does not show) and 108 (the elastic pending-word cancel) are new, beside 21, 23 and 28 and
+  control survivors 91, 97, 102 and 106 of release 1.2.
 - The scan capture check reads its expected values from the netlist's own D pins, so a D pin
   moved to another driven net passes it; the equivalence checks cover that wiring.
-- SD power stands 0.5 % above the plan's 36 % aim (inside the 40 % limit by 3.5 %).
-- The own bench's twelve runs take 46 (52 in the release run) s in sign-off's bench check, over its 40 s guide
-  (reset_vin alone takes about 15 s, since it compares two output fields), and the extra bench's
-  ten about 180 s.
-- Sign-off's comparison of the synthesized netlist with the RTL rests on random simulation, not on
-  a proof, for the filters' product registers (see Closed above).
+- The own bench's runs took 56 s in the release's whole run and 44 s in its `--release` run, over
+  sign-off's 40 s guide for the bench check.
+- Sign-off's comparison of the synthesized netlist with the RTL rests on random simulation for the
+  filters' product registers.
 
 ## Building and testing
 
@@ -133,19 +121,23 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutants checks (the last two
-with the extra bench), the reference model's own tests, every run of the extra bench in the
-project's simulator (a run listed in tests/extra/misses is reported and fails the step only once
-it passes), synthesis and the flow through placement, the project's equivalence proofs of
-the synthesized and placed netlists against the RTL (at the outputs and SRAM pins), the early
-sign-off of the placed design, and the floorplan and scan check.
+It checks the design as released, release 1.3: the sign-off command's lock, design, bench, coverage
+and mutants checks with the ECO's configuration on the patched copy (the last two with the extra
+bench), the reference model's own tests, and every run of the patched extra bench in the project's
+simulator (a run listed in the patched copy's tests/extra/misses is reported and fails the step
+only once it passes). It then runs release 1.2's synthesis and flow through placement, the
+project's equivalence proofs of the synthesized and placed netlists against that RTL (at the
+outputs and SRAM pins), the early sign-off of the placed design, and the floorplan and scan check.
+On the release commit (1b0c2c4) `.ci/run` with an empty HOME passed in 1,176 s, with the machine
+shared with the release run; the extra bench gave 13 passes and its 3 listed misses.
 
 | command | what it builds |
 |---|---|
 | `make` | synthesis through the sealed, filled GDS of the whole die, and the floorplan check |
-| `make signoff` | `make`, the ECO stage on sign-off's parasitics, the whole sign-off run and the own checks |
-| `make checks` | the project's own checks of the targets that sign-off does not measure |
-| `make views` | GDS, LEF, Liberty at three corners, netlist, SPEF at each corner and SDC of each mode |
+| `make signoff` | `make`, the ECO stage on sign-off's parasitics (release 1.2's layout), the functional ECO, the ECO configuration's whole run and its `--release` run, and the own checks, power report and extra bench on the ECO's layout |
+| `make eco-all` | the patched copy, its synthesis, the functional patch and the ECO's layout, GDS and picture under build/eco |
+| `make checks` | the project's own checks of the targets that sign-off does not measure (of release 1.2's layout; `make eco-checks` runs them from the patched copy on release 1.3's) |
+| `make views` | GDS, LEF, Liberty at three corners, netlist, SPEF at each corner and SDC of each mode, from the ECO's layout |
 | `make power-report` | power and static IR drop of the three workloads, with an IR map |
 | `make power-breakdown` | each workload's cell power by clock-tree level and unit |
 | `python3 model/make_cases.py --out tests/cases` | the bench's vectors from the reference model |
@@ -153,8 +145,9 @@ sign-off of the placed design, and the floorplan and scan check.
 | `python3 model/make_field_cases.py` | the extra bench's vectors from the reference model |
 
 `BUILD` (default `build`) sets the output folder and `THREADS` (default 4) the threads of every
-program. `signoff/castine-extra.toml` runs the kit's extra DRC rules, which the working runs and the
-release bar leave out at this size.
+program. `signoff/castine-extra.toml` and `signoff/castine-eco-extra.toml` run the kit's extra DRC rules
+on release 1.2's and release 1.3's layouts, which the working runs and the release bar leave out at
+this size (`signoff run signoff/castine-eco-extra.toml --only drc`).
 
 ## Tools
 
@@ -162,9 +155,9 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 place-and-route, simulation and equivalence programs named in tools/README.rst with their versions
 and the steps that each runs. OpenROAD-flow-scripts with its ihp-sg13g2 platform runs the layout
 stages, OpenROAD draws the pictures and analyses workload power and IR drop, KLayout draws the seal
-ring and fill, Verilator builds the bench for sign-off, and z3 solves the scan capture check's
-patterns. Python 3 with pytest and numpy runs the
-model and the checks.
+ring and fill, Verilator builds the bench for sign-off, z3 solves the scan capture check's
+patterns, and GNU patch applies the ECO's patches to the copy. Python 3 with pytest and numpy runs
+the model, the checks and the functional patch script.
 
 ## Layout of the repository
 
@@ -177,7 +170,8 @@ model and the checks.
 | tests/cases/ | the benches' vectors, generated by model/make_cases.py and model/make_field_cases.py |
 | constraints/ | SDC by mode: func, shift, bist, capture, and the flow's own |
 | flow/ | floorplan, pads, macros, keep-out, grid, scan, tree, routing, fill and ECO scripts |
-| signoff/ | the sign-off configuration, the locked limits and, while an item is open, the pending list |
+| eco/ | release 1.3's RTL and test patches, the functional patch script, the ECO script and its make rules |
+| signoff/ | the sign-off configurations of release 1.2 and of the ECO, the locked limits and, while an item is open, the pending list |
 | scripts/ | the project's own checks and reports |
 | doc/ | the plan, the interface specification, the integration notes and the design review |
 | runs/ | the run table, the run records, the layout and congestion pictures and report excerpts |
