@@ -7,3 +7,8 @@ CHECK_SIM_ACTIVITY = --activity {activity} --activity-scope {scope} --activity-f
 
 # A random two-state start of every register of the named module, for the random-start check
 CHECK_SIM_RANDOM = --two-state=random:{seed} --two-state-module {module}
+
+# LAYOUT DELAYS
+# The kit's cell models keep their specify blocks and take one corner's SDF on the chip. Negative limits act
+# through the models' delayed nets, and every violation is written to a report without changing any value.
+CHECK_SIM_SDF = -sdf {values}:{scope}={sdf} -neg_tchk -tchk_report {violations}
