@@ -6,13 +6,16 @@ CHECK_NETLIST ?= $(BUILD)/flow/6_final.v
 CHECK_DEF ?= $(BUILD)/flow/6_final.def
 CHECK_SPEF ?= $(BUILD)/flow/6_final.spef
 CHECK_SDC ?= $(BUILD)/flow/6_final.sdc
+# Sign-off's own extraction of the layout handed on, one SPEF per corner
+CHECK_SPEF_DIR ?= $(BUILD)/signoff/castine/parasitics
 CHECK_SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 CHECK_LIBS_TYP = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
                  $(foreach sram,$(CHECK_SRAMS),$(PLATFORM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 CHECK_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 CHECK_SIM_ARGS = --sim='$(CHECK_SIM)' --sim-netlist='$(CHECK_SIM_NETLIST)'
 
-CHECK_TARGETS = check-clock-gates check-power check-sram-enables check-reset-x check-scan check-latency check-clock-tree
+CHECK_TARGETS = check-clock-gates check-power check-sram-enables check-reset-x check-scan check-latency check-clock-tree \
+  check-reset-timing
 
 .PHONY: checks $(CHECK_TARGETS)
 
@@ -91,3 +94,11 @@ power-report: $(CHECKS_DIR)/power/activity.done
 	python3 scripts/report_workloads.py --def $(CHECK_DEF) --spef $(CHECK_SPEF) --sdc $(CHECK_SDC) \
 	  --activity $(CHECKS_DIR)/power --platform-dir $(PLATFORM_DIR) --work $(CHECKS_DIR)/handoff \
 	  --run $(notdir $(abspath $(BUILD))) --threads $(THREADS)
+
+# CROSSED-RESET TIMING
+# The paths from the crossed-reset flops through clear pins and the cleared flops' clear-to-output arcs, in every
+# mode at the slow and fast corners, each in a session of its own.
+check-reset-timing:
+	mkdir -p $(CHECKS_DIR)/reset_timing
+	NETLIST=$(CHECK_NETLIST) SPEF_DIR=$(CHECK_SPEF_DIR) PLATFORM_DIR=$(PLATFORM_DIR) OUT_DIR=$(CHECKS_DIR)/reset_timing \
+	THREADS=$(THREADS) sta -no_init -no_splash -exit scripts/check_reset_timing.tcl
