@@ -5,14 +5,15 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SYNTH_NETLIST = $(BUILD)/synth/castine_chip.v
 OUTLINE = $(BUILD)/flow/outline.tcl
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
-# The layout handed on is release 1.3's, the ECO on release 1.2's final layout.
-HANDOFF = $(BUILD)/eco/layout/6_final
+# The layout handed on is release 1.4's, the metal-only ECO on release 1.3's final layout.
+HANDOFF = $(BUILD)/metal/layout/6_final
 
 include tools/tools.mk
 include tools/equiv.mk
 include ci.mk
 include checks.mk
 include eco/eco.mk
+include eco/metal/metal.mk
 
 .PHONY: all synth floorplan place cts grt route final views image check
 .DEFAULT_GOAL := all
@@ -67,14 +68,14 @@ $(FINAL).gds: $(FLOW_RESULTS)/6_final.gds $(OUTLINE) flow/fill.py
 	  > $(FINAL)_front_fill.log 2>&1 || { tail -5 $(FINAL)_front_fill.log; exit 1; }
 
 # HAND-OFF VIEWS
-# GDS, netlist, LEF and Liberty at three corners of the layout handed on (the ECO's), its SPEF at each corner
+# GDS, netlist, LEF and Liberty at three corners of the layout handed on (release 1.4's), its SPEF at each corner
 # from sign-off's own extraction, and the constraints of each mode with their sourced files written in.
 VIEWS = $(BUILD)/views
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES = func shift bist capture
 VIEW_PARASITICS = $(BUILD)/signoff/views/parasitics
 
-views: eco-all $(addprefix $(VIEWS)/castine_chip,.lef _slow.lib _typ.lib _fast.lib .v .gds) \
+views: metal-all $(addprefix $(VIEWS)/castine_chip,.lef _slow.lib _typ.lib _fast.lib .v .gds) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/castine_chip_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/castine_chip_$(mode).sdc)
 
@@ -86,8 +87,14 @@ $(VIEWS)/castine_chip.%: $(HANDOFF).%
 	mkdir -p $(VIEWS)
 	cp $< $@
 
+# The layout's own netlist leaves the antenna diodes out, and the SPEF views name their pins.
+$(VIEWS)/castine_chip.v: $(HANDOFF).def flow/write_netlist.tcl
+	mkdir -p $(VIEWS)
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$< NETLIST_FILE=$@ timeout 900 openroad -exit -no_init flow/write_netlist.tcl \
+	  > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+
 $(VIEW_PARASITICS)/%.spef: $(HANDOFF).def $(HANDOFF).gds
-	signoff run signoff/castine-eco.toml -D build=$(BUILD) --only parasitics -j $(THREADS) --out $(BUILD)/signoff/views
+	signoff run $(RELEASE_CONFIG) -D build=$(BUILD) --only parasitics -j $(THREADS) --out $(BUILD)/signoff/views
 	test -f $@
 
 $(VIEWS)/castine_chip_%.spef: $(VIEW_PARASITICS)/%.spef
@@ -99,6 +106,28 @@ $(VIEWS)/castine_chip_%.spef: $(VIEW_PARASITICS)/%.spef
 $(VIEWS)/castine_chip_%.sdc: constraints/castine_%.sdc $(wildcard constraints/*.sdc) scripts/flatten_sdc.py
 	mkdir -p $(VIEWS)
 	python3 scripts/flatten_sdc.py $< --out $@
+
+# VIEW CHECK
+# The views are read back as chip integration reads them, each mode and corner in a session of its own.
+VIEW_CHECK = $(CHECKS_DIR)/views
+VIEW_CHECK_ENV = VIEWS_DIR=$(abspath $(VIEWS)) PLATFORM_DIR=$(PLATFORM_DIR)
+
+.PHONY: check-views
+check-views: views
+	mkdir -p $(VIEW_CHECK)
+	status=0; \
+	  VIEW_STEP=placement $(VIEW_CHECK_ENV) openroad -exit -no_init -threads $(THREADS) scripts/check_views.tcl \
+	    > $(VIEW_CHECK)/placement.log 2>&1 || status=1; \
+	  for corner in $(VIEW_CORNERS); do \
+	    VIEW_STEP=liberty VIEW_CORNER=$$corner $(VIEW_CHECK_ENV) sta -exit -no_init -threads $(THREADS) \
+	      scripts/check_views.tcl > $(VIEW_CHECK)/liberty_$$corner.log 2>&1 || status=1; \
+	    for mode in $(VIEW_MODES); do \
+	      VIEW_STEP=timing VIEW_MODE=$$mode VIEW_CORNER=$$corner $(VIEW_CHECK_ENV) sta -exit -no_init -threads $(THREADS) \
+	        scripts/check_views.tcl > $(VIEW_CHECK)/timing_$${mode}_$$corner.log 2>&1 || status=1; \
+	    done; \
+	  done; \
+	  grep -h -e '^VIEWS' -e '^FAULT' $(VIEW_CHECK)/placement.log $(VIEW_CHECK)/liberty_*.log $(VIEW_CHECK)/timing_*.log; \
+	  exit $$status
 
 # PICTURES
 image: $(BUILD)/flow/castine_placed.png
@@ -120,31 +149,42 @@ check: $(FLOW_RESULTS)/3_5_place_dp.def
 	python3 flow/check_floorplan.py --def $< --config flow/config.mk --netlist $(SYNTH_NETLIST)
 
 # SIGN-OFF
-# Release 1.3 from a clean checkout. The frozen design is release 1.2's layout with its ECO stage, which repairs
+# Release 1.4 from a clean checkout. The frozen design is release 1.2's layout with its ECO stage, which repairs
 # setup against sign-off's own parasitics of the routed layout; its database, netlist, parasitics and GDS take
-# the place of the final layout. The functional ECO then runs on that database, the ECO's configuration runs
-# whole and at the release bar, each in a folder of its own, and the own checks run from the patched copy on
-# the ECO's layout. Each step after the ECO runs even when an earlier one fails, and the target fails if any
-# did.
-.PHONY: signoff frozen eco-checks
+# the place of the final layout. Release 1.3's functional ECO then runs on that database, and release 1.4's
+# metal-only ECO on release 1.3's, each on sign-off's own parasitics of its start. The release configuration
+# runs whole and at the release bar, each in a folder of its own, and the own checks run from the twice-patched
+# copy on release 1.4's layout. Each step after the metal-only ECO runs even when an earlier one fails, and the
+# target fails if any did.
+.PHONY: signoff frozen release-1.3 eco-checks metal-checks
 frozen: all
 	signoff run signoff/castine.toml -D build=$(BUILD) --only parasitics -j $(THREADS) --out $(BUILD)/signoff/routed
 	$(MAKE) --no-print-directory eco ECO_SPEF_DIR=$(BUILD)/signoff/routed/parasitics
 	for view in odb def v sdc spef gds; do cp $(BUILD)/flow/eco/6_final.$$view $(FINAL).$$view; done
 
-signoff: frozen
-	$(MAKE) --no-print-directory eco-all ECO_START_SPEF_DIR=$(BUILD)/signoff/routed/parasitics
-	signoff run signoff/castine-eco.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/castine; \
-	  status=$$?; \
-	  signoff run signoff/castine-eco.toml -D build=$(BUILD) --release -j $(THREADS) --out $(BUILD)/signoff/release \
-	  || status=1; \
-	  $(MAKE) --no-print-directory eco-checks || status=1; exit $$status
+# Release 1.3's layout, rebuilt, and sign-off's own extraction of it for the metal-only ECO and its checks.
+ECO_SIGNOFF_PARASITICS = $(BUILD)/signoff/eco-routed/parasitics
 
-# The patched copy holds the ECO's benches and check scripts. Its checks read the ECO's layout and netlists, and
-# its power report gives the workloads' power and IR drop at 1.25 times full load.
+release-1.3: frozen
+	$(MAKE) --no-print-directory eco-all ECO_START_SPEF_DIR=$(BUILD)/signoff/routed/parasitics
+	md5sum $(ECO_LAYOUT)/6_final.def $(ECO_LAYOUT)/6_final.gds
+	signoff run signoff/castine-eco.toml -D build=$(BUILD) --only parasitics -j $(THREADS) --out $(dir $(ECO_SIGNOFF_PARASITICS))
+
+signoff: release-1.3
+	$(MAKE) --no-print-directory metal-all METAL_START_SPEF_DIR=$(ECO_SIGNOFF_PARASITICS)
+	signoff run $(RELEASE_CONFIG) -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/castine; \
+	  status=$$?; \
+	  signoff run $(RELEASE_CONFIG) -D build=$(BUILD) --release -j $(THREADS) --out $(BUILD)/signoff/release \
+	  || status=1; \
+	  $(MAKE) --no-print-directory metal-checks || status=1; \
+	  $(MAKE) --no-print-directory views check-views || status=1; exit $$status
+
+# The patched copies hold the ECOs' benches and check scripts. Their checks read the layout and netlists of their
+# release, and the power report gives the workloads' power and IR drop at 1.25 times full load.
 ECO_CHECK_VARS = BUILD=$(abspath $(ECO_BUILD))/checks THREADS=$(THREADS) SYNTH_NETLIST=$(abspath $(ECO_SYNTH_NETLIST)) \
-  CHECK_NETLIST=$(abspath $(HANDOFF)).v CHECK_DEF=$(abspath $(HANDOFF)).def CHECK_SPEF=$(abspath $(HANDOFF)).spef \
-  CHECK_SDC=$(abspath $(HANDOFF)).sdc
+  CHECK_NETLIST=$(abspath $(ECO_LAYOUT))/6_final.v CHECK_DEF=$(abspath $(ECO_LAYOUT))/6_final.def \
+  CHECK_SPEF=$(abspath $(ECO_LAYOUT))/6_final.spef CHECK_SDC=$(abspath $(ECO_LAYOUT))/6_final.sdc \
+  CHECK_SPEF_DIR=$(abspath $(ECO_SIGNOFF_PARASITICS))
 
 eco-checks: eco-all
 	status=0; \
@@ -154,3 +194,34 @@ eco-checks: eco-all
 	    --work $(abspath $(ECO_BUILD))/checks/extra_bench --sim='$(CHECK_SIM)' --sim-netlist='$(CHECK_SIM_NETLIST)' \
 	    || status=1; \
 	  exit $$status
+
+# The crossed-reset timing runs on release 1.3's layout too, for the record's before and after.
+METAL_CHECK_VARS = BUILD=$(abspath $(METAL_BUILD))/checks THREADS=$(THREADS) SYNTH_NETLIST=$(abspath $(METAL_SYNTH_NETLIST)) \
+  CHECK_NETLIST=$(abspath $(HANDOFF)).v CHECK_DEF=$(abspath $(HANDOFF)).def CHECK_SPEF=$(abspath $(HANDOFF)).spef \
+  CHECK_SDC=$(abspath $(HANDOFF)).sdc CHECK_SPEF_DIR=$(abspath $(BUILD))/signoff/castine/parasitics
+
+metal-checks: metal-all
+	status=0; \
+	  $(MAKE) --no-print-directory -C $(METAL_SRC) $(METAL_CHECK_VARS) checks || status=1; \
+	  $(MAKE) --no-print-directory -C $(METAL_SRC) $(METAL_CHECK_VARS) power-report || status=1; \
+	  python3 $(METAL_SRC)/scripts/run_extra_bench.py --config $(RELEASE_CONFIG) --var build=$(abspath $(BUILD)) \
+	    --work $(abspath $(METAL_BUILD))/checks/extra_bench --sim='$(CHECK_SIM)' --sim-netlist='$(CHECK_SIM_NETLIST)' \
+	    || status=1; \
+	  $(MAKE) --no-print-directory -C $(METAL_SRC) BUILD=$(abspath $(METAL_BUILD))/checks/release-1.3 THREADS=$(THREADS) \
+	    CHECK_NETLIST=$(abspath $(ECO_LAYOUT))/6_final.v CHECK_SPEF_DIR=$(abspath $(ECO_SIGNOFF_PARASITICS)) \
+	    check-reset-timing || status=1; \
+	  $(MAKE) --no-print-directory check-delay-sim || status=1; \
+	  exit $$status
+
+# The reset offset sweeps of the twice-patched bench on release 1.4's netlist, with the delays of sign-off's
+# parasitics at the slow and fast corners.
+DELAY_SIM_PARASITICS = $(abspath $(BUILD))/signoff/castine/parasitics
+
+.PHONY: check-delay-sim
+check-delay-sim: metal-rtl
+	python3 scripts/run_delay_sim.py --netlist $(abspath $(HANDOFF)).v \
+	  --corner slow_1p08V_125C=$(DELAY_SIM_PARASITICS)/slow_1p08V_125C.spef \
+	  --corner fast_1p32V_m40C=$(DELAY_SIM_PARASITICS)/fast_1p32V_m40C.spef \
+	  --runs reset_vin reset_ring --src $(abspath $(METAL_SRC)) --platform-dir $(PLATFORM_DIR) \
+	  --threads $(THREADS) --plusarg=+period_ns=7.407 --sim='$(CHECK_SIM)' --sim-sdf='$(CHECK_SIM_SDF)' \
+	  --work $(abspath $(METAL_BUILD))/checks/delay_sim

@@ -1,6 +1,6 @@
 SIGNOFF_CONFIG = signoff/castine.toml
-# The design as released is release 1.3, the patched copy that the ECO's configuration names.
-ECO_CONFIG = signoff/castine-eco.toml
+# The design as released is release 1.4, the twice-patched copy that the metal-only ECO's configuration names.
+RELEASE_CONFIG = signoff/castine-metal.toml
 PLACED_DEF = $(FLOW_RESULTS)/3_5_place_dp.def
 
 .PHONY: ci ci-bench ci-model ci-early extra-bench
@@ -10,17 +10,17 @@ ci: ci-bench ci-model extra-bench synth place equiv ci-early check
 
 # SIGNOFF OPEN and PARTIAL exit 0 and pass here, FAIL and ERROR do not. Coverage and mutants join the bench
 # from the RTL freeze on.
-ci-bench: eco-rtl
-	signoff run $(ECO_CONFIG) -D build=$(BUILD) --only lock,design,bench,coverage,mutants -j $(THREADS) \
+ci-bench: metal-rtl
+	signoff run $(RELEASE_CONFIG) -D build=$(BUILD) --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(BUILD)/signoff/bench
 
 ci-model:
 	python3 -m pytest -q model/test_model.py
 
-# The extra bench's runs, as the ECO's configuration lists them, in the simulator of the own checks, from the
-# patched copy with its own list of misses.
-extra-bench: eco-rtl
-	python3 $(ECO_SRC)/scripts/run_extra_bench.py --config $(ECO_CONFIG) --var build=$(abspath $(BUILD)) \
+# The extra bench's runs, as the release's configuration lists them, in the simulator of the own checks, from
+# the twice-patched copy with its own list of misses.
+extra-bench: metal-rtl
+	python3 $(METAL_SRC)/scripts/run_extra_bench.py --config $(RELEASE_CONFIG) --var build=$(abspath $(BUILD)) \
 	  --work $(abspath $(BUILD))/extra_bench $(CHECK_SIM_ARGS)
 
 ci-early: $(PLACED_DEF)
