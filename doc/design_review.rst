@@ -16,8 +16,9 @@ input section woken by its write side, the vin_clk gate, the phase gates and the
 pad) from the requirements and the plan alone, and its cases are numbered P. A sixth review worked the
 plan's sections for the release 1.3 ECO from the requirements, the plan and the specification,
 before the patches were written, and its cases are numbered E. Case E-4 comes from the reset
-section's own analysis. The fixes are part of the Castine-VSC design plan and the Castine-VSC
-interface specification.
+section's own analysis. A seventh review worked the draft of the plan's section for the release 1.4
+ECO in the same way, before its patches were written, and its cases are E-5 to E-16. The fixes
+are part of the Castine-VSC design plan and the Castine-VSC interface specification.
 
 Covering tests are runs of the top-level testbench, named by their ``+test=`` argument, and of
 the extra bench beside it, named the same way. A case is open until its test or run exists and
@@ -487,10 +488,11 @@ give them.
        gives no output pixel loses the field-start tag, which only the first luma result carries,
        so the output field is not shown. A 2-pixel or 28-pixel first row followed by legal rows gives
        one field start over two fields, in release 1.2 and 1.3 alike.
-     - None in the ECO: the field start would have to move on to the first line that gives a
-       pixel. The specification keeps the rule, and the fault is listed.
-     - extra bench: first_row_2, first_row_12 (listed misses); first_row checks the case itself
-     - open (listed in the README)
+     - Release 1.4 ECO: a row that fires no chroma pair passes its field start on to the next row,
+       and the specification's Line end says that such a field starts at its next row that gives a
+       pixel.
+     - extra bench: first_row_2, first_row_12; first_row checks the case itself
+     - closed by the release 1.4 ECO
    * - E-2
      - medium
      - The first draft of the elastic fix kept the slot of the previous line only when its last
@@ -515,9 +517,103 @@ give them.
        side and the ring node's response register at the edge that loads a reply, so a core reset
        on that edge can leave INPUT_DROPPED wrong after the release or corrupt the response in
        flight.
-     - None: those sides must be reset while their clocks are stopped. The window is one edge.
+     - Release 1.4 ECO, vin side: ``drop_pending`` restarts when the write side is seen closing in
+       vin_clk, so a partly cleared or older count is overwritten before it is read. Ring side:
+       none, since its draft fix failed review (E-12 to E-14).
+     - extra bench: core_reset_dropped (fails on release 1.3 with 56 words for 16); core_reset_reply
+       (passes on both, since simulation without delays cannot show a half-loaded reply)
+     - vin side closed by the release 1.4 ECO; ring side open (listed in the README)
+
+   * - E-5
+     - medium
+     - The line-gap test as drafted sends a whole field of back-to-back 750-pixel rows, which fill
+       the four elastic slots after about four rows on release 1.3 and 1.4 alike, while a paced
+       field passes on release 1.3.
+     - The runs send four picture lines of such rows, which the slots hold, and compare every
+       pixel; ELASTIC_UNDERRUN is checked too.
+     - extra bench: line_end_28, line_end_29, line_end_30 (fail on release 1.3)
+     - closed: the runs pass on release 1.4
+   * - E-6
+     - low
+     - Two long nets were missing from the draft: the window flag of the line-gap fix on a bare
+       inverter (about 460 um) and ``field_shown`` (at least 432 um routed).
+     - The edits take spares near the cells they join, and the ECO script's timing of the edits
+       and sign-off's slew and setup checks judge every changed net.
+     - ECO script timing; sign-off slack and electrical on release 1.4
+     - closed when sign-off passes (run record "Release 1.4")
+   * - E-7
+     - low
+     - The draft bound ``spare_and2_19`` to two fixes.
+     - The edit files take the nearest free spare of each kind, and the line-gap fix uses a NAND2
+       and an inverter.
+     - the ECO script's list of spares taken
+     - closed
+   * - E-8
+     - low
+     - The repeat change stops a retry that missed from counting a second underrun for the same
+       picture line, with no test.
+     - The case is named in the plan and a run added.
+     - extra bench: vin_reset_shown (fails on release 1.3 with 8 underruns for 4 lines)
+     - closed; the run checks a repeated line's words as the line above's or black, since the
+       specification does not say whether a released slot's words still show
+   * - E-9
+     - medium
+     - A first field 17 or more lines late is still being written after the next field request,
+       which sets ``field_shown`` again, so its last lines overrun and raise a drop.
+     - ``field_counted`` takes ``field_shown`` at each kept field's start, and overruns count only
+       while both are set.
+     - extra bench: late_after_reset_20 (fails on release 1.3 and on a copy without
+       ``field_counted``)
+     - closed
+   * - E-10
+     - low
+     - After a BIST run that ends with run = 1 the picture stays black until the coefficients are
+       reloaded. Release 1.3 counts an overrun and raises a drop in each such field; release 1.4
+       does not.
+     - The specification's Overrun and underrun names that case.
+     - extra bench: bist_late_reload (fails on release 1.3)
+     - closed
+   * - E-11
+     - medium
+     - The draft's constant-1 nets for ``bus_rdata`` had 16 pins each, over the fanout limit of 8.
+     - The ring side is not changed in this release.
      - none
-     - open (listed in the README)
+     - moot (ring side open)
+   * - E-12
+     - medium
+     - With ``waiting`` on the ring reset alone, a core reset that cuts a command before its reply
+       leaves the node waiting for good, and the draft's sweep never reached that case.
+     - The ring side is not changed in this release.
+     - none
+     - open with E-4's ring side
+   * - E-13
+     - low
+     - The draft's netlist check for the ring fix stops one register short: ``ack_toggle`` and
+       ``bus_rdata`` can load on the same core_clk edge.
+     - The ring side is not changed in this release.
+     - none
+     - open with E-4's ring side
+   * - E-14
+     - low
+     - The draft moves ``ack_toggle`` to the ring reset, against release 1.3's rule that the core side
+       of each crossing enters reset at a core_clk edge.
+     - The ring side is not changed in this release.
+     - none
+     - open with E-4's ring side
+   * - E-15
+     - low
+     - A second core reset within 2 to 3 vin_clk edges of the previous release still carries the
+       first reset's count.
+     - The specification's core_rst_n row states that exception.
+     - none
+     - closed by the specification; no run
+   * - E-16
+     - medium
+     - The draft gave no way to repair timing without new cells, and no targets.
+     - The ECO script repairs with free spare buffers only and fails when they do not mend a miss;
+       the plan's Targets give 0 cells added, removed, resized and moved, and the rerouted nets.
+     - sign-off frozen, slack and electrical on release 1.4
+     - closed when sign-off passes (run record "Release 1.4")
 
 The first review also checked and found sound: the pad counts per side with five VDD and five VSS,
 the pad ring against the die, the core of about 2.65 mm2 with 311 um strips, the keep-out clear of

@@ -508,12 +508,15 @@ Requests
   time, and a request raised while another is being sent follows it.
 * The frame store takes a request at the first rising edge of vin_clk at which either pin is high.
   A pulse cut short by a reset is therefore a whole request or none.
-* A reset clears the two pins asynchronously, and they may fall a few hundred picoseconds apart. A
-  reset asserted within that time before the first sampling edge of a field request can therefore
-  show the frame store one pin high, which it takes as a drop or a repeat. Its field sequence is
+* A reset clears the two pins asynchronously, within 9 ns of its pin's fall (the input pad, the
+  reset tree and the output pads take up to 8.5 ns at the slow corner), and they may fall a few
+  hundred picoseconds apart. A reset whose pins fall within that skew of the first sampling edge
+  of a field request can therefore show the frame store one pin high, which it takes as a drop or a repeat. Its field sequence is
   then one field out, and the next field is discarded for its parity as under Field parity
   mismatch, with one black output field. A frame store that takes a pulse only when both pins hold
-  the same values at two consecutive rising edges sees the cut request as none.
+  the same values at two consecutive rising edges sees the cut request as none, when the reset
+  falls at least 9 ns before the second of those edges. A reset that falls later can leave the
+  request whole at both edges.
 * Drop and repeat apply to the field sent at the next field request after them.
 
 When the chip raises each request:
@@ -523,7 +526,7 @@ When the chip raises each request:
   pins within 1 us. Field requests continue while the input is lost.
 * Drop: when the first field to start after a field request has the wrong parity (F xor
   field_invert differs from the output field it would fill), and when a picture line is lost to an
-  elastic overrun (at most once per output field).
+  elastic overrun (at most once per output field), except as under Overrun and underrun.
 * Repeat: at a field request, when the previous output field's first picture line was read
   before any field had started at the input port since the previous request, and no field has
   started since then either. The repeat is sent ahead of that field request, so it applies to the
@@ -851,10 +854,13 @@ has R rows of N pixels. All settings in the table under Programming meet the rul
   Overrun and underrun.
 * Line end. The last output pixel lies within the input line: H_OFFSET + (out_width - 1) * H_STEP
   <= 65536 (N - 1). The edge repeat after each line's last pixel then lasts at most 6 core cycles
-  (H_TAPS = 6), which ends within the EAV and SAV before the next line. A line that reaches
+  (H_TAPS = 6), which ends within the EAV and SAV before the next line. The input FIFO holds the
+  next line's first pixel until those cycles have passed, so the repeat ends at any input rate. A line that reaches
   further can lose its last output pixels to the next line's first pixel, or all of them when the
   next line starts before its first output pixel is due. The pixels that it does give are as under
-  Horizontal, and the lines after it are not affected. This holds for a field's first row too.
+  Horizontal, and the lines after it are not affected. This holds for a field's first row too. A
+  row that gives no output pixel gives no output row, so a field whose first row gives none starts
+  at its next row that gives one, which is then row 0.
 
 Where requests meet
 ===================
@@ -890,7 +896,8 @@ Shared resources
    * - the first field after an input loss or a core reset, starting after its output field's
        first window line
      - The field is written, but the picture of that output field stays black, since input_lost
-       is still set at that line. It returns at the next field's first window line. Any other
+       is still set at that line. It returns at the next field's first window line. Picture lines
+       of the late field beyond the four slots are lost without an overrun count or a drop. Any other
        field that starts late is shown, with an underrun for each picture line not yet written
        when it is read.
    * - a field that starts with no field request outstanding
@@ -965,12 +972,13 @@ Each reset alone, asserted in mid-traffic:
        frame ends within 3 ring_clk cycles of the release may be refused, and later ones are done.
        The input write side opens at the second or third vin_clk edge after release. Valid words
        presented while it was held, with vin_rst_n high, are counted in INPUT_DROPPED after the
-       release (to within 3 words). Decoding restarts at the next field start, and the active
+       release (to within 3 words). Words counted before the reset and not yet in INPUT_DROPPED
+       are discarded, unless the reset falls within 3 vin_clk edges of the previous release. Decoding restarts at the next field start, and the active
        words of the interrupted field that arrive before it are discarded and counted too. The
        picture stays black until programmed.
    * - vin_rst_n
      - The input capture, both sides of the FIFO and both sides of the request path are reset, and
-       fs_drop and fs_repeat go low at once. Words presented, and words still in the FIFO when its
+       fs_drop and fs_repeat go low within 9 ns. Words presented, and words still in the FIFO when its
        core side enters reset, are lost and not counted. Up to 4 words can leave the FIFO between
        the pin's fall and that edge, and they are taken as usual. The core goes on, and vin_clk
        edges are still seen, so a reset of any length sets input_lost only by the field-start rule
@@ -1042,3 +1050,11 @@ line's timing code, so a line is usually still being written when it starts to b
 Underruns are counted only in an output field whose input field has started, which the chip takes
 to be the moment the first word of that field's first picture line is written to the elastic
 buffer.
+
+An overrun is counted, and raises a drop, only in a field that starts while its output field is
+shown, and only up to a picture line of that output field that begins with
+STATUS.picture_running = 0. An output field is shown from its field request until such a line.
+A field that starts later, such as the first field after an input loss or a core reset when it
+starts after its output field's first window line, or a field written while the coefficients are
+invalid after a BIST run, is not read. Its picture lines that find all four slots in use are not
+written, are not counted in ELASTIC_OVERRUN and raise no drop.

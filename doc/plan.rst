@@ -1368,3 +1368,281 @@ input is tied low, through one tielo for each 8 pins, the flop's clock, data, re
 included. The cells are named ``spare_<kind>_<n>`` and are
 marked dont_touch, and sign-off's structure and equivalence checks take all of them without an
 entry. The layout picture of the ECO shows them beside the ECO's own cells.
+
+Release 1.4 ECO
+===============
+
+Release 1.4 is release 1.3's routed layout with a metal-only ECO. No cell is added, removed, moved
+or resized. The fixes use the spare cells of release 1.3 (Spare cells, above), and only Metal1 to
+Metal4 and Via1 to Via3 change. Metal5, TopMetal1, TopMetal2, the vias to and between them, the
+base layers and their fill stay as they are. The RTL and test changes are patches in eco/metal/,
+which make applies after release 1.3's patches to a copy under the build folder. That copy is
+synthesized by the frozen design's script and stands as sign-off's reference for equivalence.
+
+Release 1.3's patch script cannot serve here. Synthesis of the twice-patched copy changes 413
+compare points (27 register groups of ``elastic``, 14 of ``vin_port``, one each of ``hscale`` and
+the input gate), because the new terms reach many registers through shared nets such as the input
+FIFO's empty signal, and the script rebuilds each changed point's cone. Its patch takes 516 new
+cells and moves 296 clock pins, which the spare bank cannot give. Each fix is therefore mapped by
+hand onto the layout's nets, in eco/metal/edits/, one file for each patch. The files find
+registers by their RTL names, take the nearest free spare of each kind within 150 um of the cells
+they join, and only move pins between nets. A spare flop goes on the clock leaf and reset net of
+its neighbours and joins the scan chain after the nearest flop on that leaf. eco/metal/metal_eco.tcl
+then applies the edits to release 1.3's final database, checks that no cell changed, repairs
+timing with free spare buffers only, and routes the changed nets alone on Metal1 to Metal4 in a
+session where every other net's wiring is held. Sign-off's equivalence check compares the result
+with the resynthesized copy.
+
+The design review table holds the review of this section (cases E-5 to E-16).
+
+Line gap at the full input rate
+-------------------------------
+
+*Rule.* A line that keeps the line-end rule gives exactly out_width output pixels, and its edge
+repeat ends within the EAV and SAV before the next line (interface specification, Programming
+rules, Line end). At one word per core cycle, rows of 750 pixels at 1:1 with out_width 720 lose
+their last output pixels in every second row for H_OFFSET 0x1C0000 to 0x1E0000, the legal limit
+for such rows. Releases 1.2 and 1.3 have the fault.
+
+The EAV and SAV leave 8 idle write cycles between a line's last FIFO word and the next line's
+first. The core side of the input FIFO sleeps between bursts and wakes at every fourth word, so at
+a row's start it wakes late and a backlog of about 8 words forms. At the full input rate it stays
+until the row ends. The last word is read about 10 cycles after its write, and the next row's
+first word about 5 cycles after its own, so the scaler sees 3 idle cycles where the EAV and SAV
+gave 8. ``hscale`` feeds a virtual sample only in a cycle without an input pixel, and the next line
+start reloads both phase accumulators. The last chroma pair needs 4 virtual samples at H_OFFSET 28
+and 29 and 6 at 30, so it never fires, and its luma results are dropped as stale. Since 750 is 2
+modulo 4, the wake-up alignment alternates and every second row is short. At the interface's
+vin_clk of 74.25 MHz and below the gap is at least 14.5 core cycles, so the fault needs vin_clk at
+the core clock's rate, which the throughput requirement of one pixel per core cycle allows.
+
+*Change.* The FIFO keeps its words for 6 core cycles after each line's last pixel. ``vin_fifo``
+gains the input ``rd_hold``, and ``rd_valid = (rd_gray != wr_gray_at_rd) & ~rd_hold``.
+``castine_core`` drives it as ``read_hold = pix_eol & (pix_valid | (scaler_hold > 27))`` from the
+scaler hold counter, which every pixel loads with 32. The next line's first pixel then reaches
+``hscale`` 7 cycles after the last one at the earliest. The hold never reaches past the 8 idle
+write cycles, so the backlog can only shrink at a line end, and the FIFO bound of 13 of 16 words
+stands. A cut line keeps its first 6 repeat cycles and loses the rest, as before.
+
+*Gates.* ``scaler_hold > 27`` is ``scaler_hold[5] | (scaler_hold[4] & scaler_hold[3] &
+scaler_hold[2])``: a NAND2, an inverter, an A21OI and an inverter. read_hold is an O21AI of
+``pix_valid``, that window and ``pix_eol`` with an inverter, beside the pixel registers. The FIFO's
+empty net (the A21OI ``_20759_`` that compares the pointers, high with no word) lies west of the
+SRAM column, and a BUF_8 carries a copy east to the read side. Every load takes empty |
+read_hold: the loads beside the pointers from an OR2 there, fed by read_hold through a BUF_2 run of
+about 910 um, and the east loads of the copy from an OR2 and a NOR2 with an inverter beside the
+pixel registers, so that no path crosses the column twice. The first trial put all loads behind
+the west OR2, and sign-off read -0.006 ns on the path from ``pix_valid`` to ``INPUT_DROPPED``; one
+east OR2 for all five east loads took 0.59 ns. No register is added.
+
+*Spares.* ``spare_nand2_38``, ``spare_inv_38``, ``spare_a21oi_19`` and ``spare_inv_37`` by the counter,
+``spare_o21ai_31``, ``spare_inv_62``, ``spare_buf_31``, ``spare_or2_31``, ``spare_nor2_61`` and an
+inverter by the pixel registers, and ``spare_or2_30`` beside the pointer comparison, 34 to 84 um from
+the cells they join.
+
+*Test.* The extra bench's line_end_28, line_end_29 and line_end_30 send four picture lines of
+750-pixel rows at 1:1 and out_width 720, with vin_clk at the core clock's period and a word on
+every edge, at H_OFFSET 28.0, 29.0 and 30.0 (the offsets of the legal range nearest the edge that
+need 4 and 6 repeat cycles; fractional offsets act as the whole pixel below them at 1:1), and
+compare every output pixel with the model. On release 1.3 all three fail (window line 0 missing,
+the last 3 or 6 pixels of lines 1 to 3 never written).
+
+First row without an output pixel
+---------------------------------
+
+*Rule.* A line that breaks the line-end rule loses only its own pixels, and this holds for a
+field's first row too (interface specification, Programming rules, Line end). In releases 1.2 and
+1.3 a field whose first row gives no output pixel is not shown (review case E-1). ``hscale`` loads
+``line_sof`` at the row's start and only the row's first luma result carries it. A 2-pixel first
+row fires no luma result, and a 12-pixel one fires two and no chroma pair, so the merge drops them.
+No pixel carries the field start, and the output field is black.
+
+*Change.* A row that fired no chroma pair passes its field start on to the next row:
+``line_sof <= pix_sof | (line_sof & chroma_first)``. A row gives an output pixel exactly when it
+fires a chroma pair, and every legal row fires one, so legal streams are unchanged. The
+specification's Line end now says that such a field starts at its next row that gives a pixel.
+
+*Gates.* ``line_sof``'s D becomes an A21OI of ``line_sof``, ``u_phase_chroma.first`` and the present
+D (``pix_sof`` through a hold buffer) with an inverter. No register is added.
+
+*Spares.* ``spare_a21oi_35`` and ``spare_inv_69``, about 60 um from the two registers.
+
+*Test.* first_row_2 and first_row_12, listed misses of release 1.3, pass and leave the list.
+
+Missing line after a repeat
+---------------------------
+
+*Rule.* A line that the reader has passed is not taken (Release 1.3 ECO, Late field of the matching
+parity), and a picture line is lost to an overrun only when all four slots hold lines still to be
+read (interface specification, Overrun and underrun). When a probe misses, ``vout_fetch`` reads the
+last line found again (``probe_retried``), ``rd_line`` steps back, and ``elastic`` loads ``cur_line``
+with the repeated line, against which ``line_passed`` then compares. In stream_stop_next_row the
+probe of picture line 4 misses and the idle close writes lines 4 to 7 in one burst. Line 4 is not
+seen as passed and takes a slot, and line 7 overruns and raises a drop.
+
+*Change.* ``vout_fetch`` gives ``probe_retried`` to ``elastic`` as ``rd_repeat``. The reads of a repeat
+neither load ``cur_valid``, ``cur_field`` and ``cur_line`` nor count as a new line, so ``cur_line`` keeps
+the line of the last probe. A retry that missed no longer counts a second underrun for the same
+picture line.
+
+*Gates.* An AND2 of ``rd_req`` and the layout's inverse of ``probe_retried`` (``_35962_``). The
+enables of the two clock gates of ``cur_line``, ``cur_field`` and ``cur_valid`` and the ``rd_req``
+inputs of the two gates that form ``read_new_line`` move to it.
+
+*Spares.* ``spare_and2_15``, 85 um from the middle of those cells.
+
+*Test.* stream_stop_next_row, a listed miss of release 1.3, passes and leaves the list.
+
+Late first field after a loss or a core reset
+---------------------------------------------
+
+*Rule.* The first field after an input loss or a core reset that starts after its output field's
+first window line is written, its output field stays black, and the picture returns at the next
+field's first window line (interface specification, Where requests meet). That output field
+reads no line, so nothing frees a slot: the fifth picture line overruns and raises a drop, the
+next field is discarded for its parity, and the picture returns one field late.
+
+*Change.* ``vout_timing`` gains ``field_shown``, set at the line step of the field request and
+cleared at the step into a picture line whose picture is off. ``elastic`` gains ``field_counted``,
+which takes ``field_shown`` at each kept field's start (``field_restart``), and counts an overrun
+and raises its drop only while both are set. A line that finds the slots in use is still not
+written. The per-field flag is needed because ``field_shown`` is set again at the next field
+request while a late field is still being written (review case E-9). Legal streams are unchanged,
+since the fifth line of a field that meets the field lead rule is written after its first picture
+line has begun. The specification's Overrun and underrun says which fields count.
+
+*Gates.* Two registers on spare flops. ``field_shown``'s next state is ``next_fs_req | (field_shown &
+!(next_picture & !picture_on_next))`` (an XNOR2, an AND2 and an OR2) on the leaf of the line-step
+gate. ``field_counted`` takes a MUX2 that holds it except at ``field_restart``, on the clock of the
+elastic write-side registers, with ``field_restart`` from the O21AI ``eco_01776_`` that release 1.3's
+ECO left. The overrun gate's late input (``eco_21378_`` B, whose output is ``!overrun`` for the
+overrun counter's gate, the drop request and ``drop_sent``) takes an AND2 of its present net and an
+AND2 of the two flags.
+
+*Spares.* ``spare_xnor2_19``, ``spare_and2_19``, ``spare_or2_19`` and ``spare_flop_19`` beside
+``picture_on``, whose scan place it takes. ``spare_mux2_15``, ``spare_flop_15`` (after ``drop_sent`` in
+its chain) and ``spare_buf_15``, which drives ``field_counted`` about 500 um north to ``spare_and2_28``
+and ``spare_and2_32`` beside the overrun gate ``eco_21378_``. The flop takes a reset net of its block
+with room below the fanout limit of 8, since ``drop_sent``'s is full.
+
+*Test.* late_after_loss and late_after_core_reset answer the first request after the loss or the
+reset three lines late. Each must give a black output field, then the picture at the next field,
+no drop pulse, and ELASTIC_OVERRUN and DROP_REQUESTS at 0. On release 1.3 both give a drop,
+ELASTIC_OVERRUN 4 and DROP_REQUESTS 1. The own bench's overrun check, which overruns before the
+first window line of the first field after reset, still gives 4 overruns and one drop.
+late_after_reset_20 answers a full-height field 19.5 lines late, so that its last picture lines are
+written after the next field request (review case E-9), and expects the same. On release 1.3 it
+gives 239 overruns and a drop; it also fails on a copy that gates overruns with ``field_shown``
+alone.
+
+Core reset at the far side of the input crossing
+------------------------------------------------
+
+*Rule.* A transfer interrupted by a reset is dropped, never half-applied, and after a core reset
+INPUT_DROPPED counts the words presented while it was held (interface specification, Resets). The
+vin_clk side's ``drop_pending`` takes the input reset alone and is loaded through terms that read
+registers the core reset clears asynchronously (review case E-4). A core reset at the hand-over
+edge can clear it partly, and one that falls before the hand-over leaves it whole, so the words of
+that earlier reset are added to the next count (release 1.3 reads 56 for 16 words).
+
+*Change.* The count restarts when the write side is seen closing in vin_clk: the new register
+``write_was_open`` holds ``write_open`` one edge late, and ``drop_restart = write_was_open &
+!write_open`` clears ``drop_pending`` ahead of every other term. ``write_open`` falls two vin_clk
+edges after the write side's reset, and the hand-over needs a timing code, which the reset holds
+off, so a partly cleared count is overwritten before it is read. A second core reset within 3
+vin_clk edges of the previous release still carries the count (review case E-15), which the
+specification's core_rst_n row now states.
+
+*Gates.* One register on a spare flop, an AND2 for ``drop_restart``, a NOR2 for the increment term's
+``!write_open & !write_was_open``, an OR2 on ``!cut_end`` for its six loads and an OR2 on
+``drop_take`` for its two loads in the count's cone.
+
+*Spares.* ``spare_flop_39`` and ``spare_and2_39`` beside the write-open synchronizer (the flop takes
+the scan place after its first stage, where ``cut_count[3]`` was), ``spare_nor2_78``, ``spare_or2_39``
+and ``spare_or2_40``, 56 to 114 um from the cells they join.
+
+*Test.* core_reset_dropped presents 40 words through a core reset, then a second core reset whose
+fall is swept over eight offsets within a vin_clk period around the hand-over edge. INPUT_DROPPED
+must read the words of the second reset to within 3. Release 1.3 reads 56 at the offsets before
+the edge.
+
+The ring side of review case E-4 (the response register at the edge that loads a reply) is not
+changed in this release. Its draft fix moved the ring handshake's registers to the ring reset and
+took the reset off ``bus_rdata``, and the review showed three faults in it (E-12 to E-14): a command
+cut by a core reset before its reply can leave the node waiting for good, the acknowledge can
+still meet a half-loaded ``bus_rdata`` one edge earlier, and ``ack_toggle`` would break the reset
+rule of release 1.3. The case stays open. core_reset_reply sweeps core_rst_n over eight offsets
+within a ring_clk period around the load and passes on release 1.3 and 1.4 alike, since a
+simulation without delays cannot show a half-loaded response.
+
+Crossed-reset timing
+--------------------
+
+Release 1.3's crossed resets enter the core_clk side at a core_clk edge (Release 1.3 ECO, Reset
+assertion across the crossings), so the cones that these reset flops clear are synchronous paths
+through clear pins: from the reset flop's clock through the reset tree, the clear pin and the
+cleared flop's clear-to-output arc, into the logic and the D pins of other core_clk registers.
+Neither the layout flow nor sign-off times them. The own check ``scripts/check_reset_timing.tcl``
+times them in every mode at the slow and fast corners on sign-off's parasitics, with the
+specification's uncertainty and 5 % OCV, and fails on a miss, an unannotated net or an
+unconstrained clear path. On release 1.3 it fails in func and bist at the slow corner: the input
+read side's reset flop reaches ``INPUT_DROPPED`` through 12 buffers in series (2.32 ns), the FIFO
+read pointer's clear-to-output arc and 30 gates, with a slack of -1.240 ns. The 30 gates are timed
+from the clock as well and take 5.1 ns, so the reset tree is the lever. Release 1.4 changes it by
+metal alone (eco/metal/edits/60-reset-tree.tcl): the chain's strong buffers are fed one from the
+next, past the weak ones of a detour, and the clear pins of ``rd_bin[0..3]`` and ``rd_gray[0]`` move
+to the output of the last strong buffer beside the FIFO. Eight pins move, no spare is used, and
+two buffers are left without loads. With the line-gap fix's gates in the FIFO's empty term, the
+check still misses by 0.316 ns on the trial layout, through ``rd_gray[2]``, whose clear sits two
+BUF_2 below the last strong buffer, and the path from the FIFO's empty term through the 30 gates
+of the dropped-word count. A spare buffer for the Gray clears, fed one stage higher, loaded the
+trunk's long run and gained nothing (-0.570 ns). Closing it needs an all-layer change: a reset
+tree for the input read side rebuilt without the repair's chain, or a pipeline stage in the
+dropped-word count. The miss stands in signoff/pending. The script walks the tree from the reset register by query
+and stops where it finds another structure.
+
+Surviving mutants 20 and 108
+----------------------------
+
+Release 1.3's mutant run left two new survivors, and no run at the ports can kill either against
+the specification. The design is not changed for them.
+
+*Mutant 20* holds the merge's stale-luma drop (``both_ready & line_mismatch`` in ``hscale_merge``)
+at 0. A cut line leaves at most 4 luma results without their chroma pair: output j takes input
+pixels up to n_j + 3 and pair p up to 2m + 7 (interface specification, Scaler arithmetic,
+Horizontal, with 6 taps), and H_STEP is at least 0x010000, so the lumas left after the first
+unfired pair number at most 4. The next line's first pair fires at least 3 advances after its
+first luma, and the core takes at most one pixel a cycle, so the orphan drop removes the 4 old
+lumas in the 4 cycles before that pair is queued. The term needs a fifth leftover and is never
+true. A probe of ``hscale`` alone cut 4,800 lines at the densest feed (ten steps, fourteen
+offsets, twelve cut points) and never saw it true; the least margin was 0 cycles, at an odd offset
+with a step below 0x014000.
+
+*Mutant 108* holds the elastic pending-word cancel at 0, so a packed word waiting for its SRAM
+cycle is written although its slot was released, abandoned or given away in that cycle. The write
+changes a port only when a kept field restarts the buffer in the very cycle in which the reader
+fetches word 0 of picture line 0 from the slot of an earlier kept field for the same output field.
+That needs two field requests for one output field (a change of fs_lead with run = 1), a scaling
+register written between them, and a flush of the earlier field's line 0 aborted by the new
+field's first row. The release then shows the rest of line 0 black, and the mutant shows the
+earlier field's words. The interface specification (Where requests meet) has no row for that
+meeting, so neither outcome can be judged, and the mutant stays a survivor until a row decides it.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - figure
+     - target
+     - derivation
+   * - cells_added, cells_removed, cells_resized, cells_moved
+     - 0
+     - spare cells rewired; no cell of release 1.3 changes
+   * - nets_rerouted
+     - at most 150
+     - the 93 nets that the edits change (28 of them new), among them the spares' tie nets and
+       the scan and reset nets of the three spare flops, and the nets of the router's own
+       re-drawing around the new pins, with room for spare buffers from the repair
