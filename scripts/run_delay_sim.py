@@ -14,6 +14,7 @@ from pathlib import Path
 HERE = Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE))
 sys.path.insert(0, str(HERE.parent / "tools"))
+import netlist as gate_netlist  # noqa: E402
 import simulation  # noqa: E402
 import sim_delays  # noqa: E402
 
@@ -71,6 +72,18 @@ def kit_macros(config):
     return [macro["name"] for macro in config["macro"] if set(macro) == {"name"}]
 
 
+def unloaded_drivers(path):
+    """Output pins, as instance/pin, whose net reaches no other pin and no port: cells that an ECO left
+    without loads, which carry no delay."""
+    design = gate_netlist.Netlist(path)
+    uses = {}
+    for master, pins in design.instances.values():
+        for net in pins.values():
+            uses[net] = uses.get(net, 0) + 1
+    return {f"{name}/{pin}" for name, (master, pins) in design.instances.items() for pin, net in pins.items()
+            if uses.get(net) == 1 and net not in design.ports}
+
+
 def write_sdf(args, src, corner, spef, libs, work):
     """The timer's SDF of one corner. Returns an error message or None."""
     sdf = work / "castine.sdf"
@@ -103,11 +116,15 @@ def write_sdf(args, src, corner, spef, libs, work):
     drivers = listed.group(2).split()
     if len(drivers) != int(listed.group(1)) or int(listed.group(3)):
         return f"{listed.group(1)} drivers without parasitics and {listed.group(3)} partly without ({log})"
+    unloaded = unloaded_drivers(args.netlist)
+    left = 0
     for driver in drivers:
-        if not re.fullmatch(r"[\w\[\]]+|u_pad_\w+/pad|.+/L_(LO|HI)|spare_\w+/[A-Z]+", driver):
+        if driver in unloaded:
+            left += 1
+        elif not re.fullmatch(r"[\w\[\]]+|u_pad_\w+/pad|.+/L_(LO|HI)|spare_\w+/[A-Z]+", driver):
             return f"{driver} drives a net without parasitics ({log})"
     print(f"  {corner}: SDF written, {len(antennas)} antenna diodes of the SPEF are not in the netlist, "
-          f"{len(drivers)} drivers of ports, ties and spare cells have no parasitics")
+          f"{len(drivers)} drivers of ports, ties, spare cells and nets without loads ({left}) have no parasitics")
     return None
 
 
