@@ -22,7 +22,14 @@ the same layout, so the figures of release 1.1 hold for it.
 Release 1.3 is release 1.2's layout with a functional ECO that fixes five design faults (Castine-VSC
 design plan, Release 1.3 ECO). Its changes at the ports are given under Resets and Changes in
 release 1.3 below, and its spare cells under Spare cells. Its status and figures are those of the
-run record "Release 1.3". The open items are listed at the end.
+run record "Release 1.3".
+
+Release 1.4 is release 1.3's layout with a metal-only ECO: spare cells rewired on Metal1 to Metal4,
+no cell added, removed, moved or resized, and the base layers and the masks from Metal5 up as in
+release 1.3 (Castine-VSC design plan, Release 1.4 ECO). It fixes four faults that release 1.3
+listed and the vin_clk side of a fifth. Its changes at the ports are under Changes in release 1.4,
+and the spare cells left under Spare cells. Its status and figures are those of the run record
+"Release 1.4". The open items are listed at the end.
 
 Die and supplies
 ================
@@ -557,8 +564,9 @@ In operation test_mode and scan_en are tied low.
   vin_data[9:0] to scan_out[9:0] on vout_data[9:0], chains 0 to 7 on core_clk, chain 8 on vin_clk
   and chain 9 on ring_clk. One cycle with scan_en = 0 captures. In release 1.1 chains 0 to 6 hold
   610 flops each, chain 7 holds 603, chain 8 holds 549 and chain 9 holds 100, so 5,522 in all.
-  Release 1.3 stitches its two new flops into the nearest core_clk chain, so 5,524 in all. The 58
-  spare flops are in no chain.
+  Release 1.3 stitches its two new flops into the nearest core_clk chain, so 5,524 in all, and
+  release 1.4 its three used spare flops into the chains of their neighbours (two core_clk, one
+  vin_clk), so 5,527 (run record "Release 1.4"). The 55 free spare flops are in no chain.
   The project's scan shift check on its final netlist shifted through all ten chains. Its scan
   capture check loads 17 patterns, one from an LFSR and 16 that a solver derives from the clock
   gates' enable logic so that each of the 468 gates opens in at least one pattern, and gives each
@@ -609,7 +617,8 @@ folder. They are built, never committed.
      - timing models at the three corners, each from its own session, from the final constraints
        without the board's driving cells
    * - castine_chip.v
-     - final netlist with pads, scan chains and clock trees
+     - final netlist with pads, scan chains, clock trees and the antenna diodes, whose pins the
+       SPEF views name
    * - castine_chip_slow_1p08V_125C.spef, castine_chip_typ_1p20V_25C.spef,
        castine_chip_fast_1p32V_m40C.spef
      - parasitics at each corner, from sign-off's own extraction of the final layout
@@ -618,7 +627,10 @@ folder. They are built, never committed.
      - the constraints of each mode as one file, with the shared clock, port and crossing files
        written in where the mode sources them
 
-* The views come from the functional ECO's layout, which ``make views`` builds first.
+* The views come from release 1.4's layout, which ``make views`` builds first.
+* The SDC views set no propagated clocks. A timing run on the views propagates them, as the
+  project's read-back does (``make check-views``), which reads every view back with the placer and
+  the timer, each mode and corner in a session of its own.
 * The workload power and IR report (``make power-report``) is a separate target, outside
   ``make views`` and ``make checks``.
 
@@ -641,6 +653,30 @@ What a legal use shows at the ports is unchanged, apart from these:
 * ELASTIC_UNDERRUN counts from the moment the first word of the field's first picture line is
   written to the elastic buffer, as the interface specification now says.
 
+Changes in release 1.4
+======================
+
+What a legal use shows at the ports is unchanged, apart from these:
+
+* At one input word per core cycle (vin_clk at the core clock's rate), every line that keeps the
+  line-end rule gives all its output pixels. Release 1.3 lost the last pixels of every second row
+  of 750 pixels at an H_OFFSET of 28 to 30. The input FIFO now holds its words for 6 core cycles
+  after each line's last pixel.
+* A field whose first row gives no output pixel is shown, starting at its next row that gives
+  one. Release 1.3 showed no field.
+* A stream that stops one row after a found and cut picture line no longer overruns, and a retry
+  of the reader that misses counts no second underrun for the same picture line.
+* A field that starts while its output field is black and not read (the late first field after
+  an input loss or a core reset, or fields written while the coefficients are invalid after a BIST
+  run) counts no overrun and raises no drop. Release 1.3 raised a drop, and the picture returned
+  one field late.
+* After a core reset, INPUT_DROPPED counts only the words presented while it was held (to within 3
+  words), unless the reset falls within 3 vin_clk edges of the previous release. Release 1.3
+  could add the words of an earlier reset.
+* fs_drop and fs_repeat fall within 9 ns of vin_rst_n's fall (8.5 ns at the slow corner with the
+  layout's delays). A frame store that samples the pins twice sees a cut request as none when the
+  reset falls at least 9 ns before its second sampling edge.
+
 Spare cells
 ===========
 
@@ -651,26 +687,70 @@ sg13g2_and2_1, sg13g2_or2_1, sg13g2_a21oi_1, sg13g2_o21ai_1, sg13g2_a22oi_1, sg1
 sg13g2_mux2_1, sg13g2_buf_2 and sg13g2_sdfrbpq_1, and five sg13g2_tielo cells that tie every
 input low. They are named spare_<kind>_<n>, their outputs drive nothing, and the netlist and DEF
 handed on carry them. A change takes a cluster's cells by name, disconnects their inputs from the
-tie net and routes them on the metal layers alone. The layout picture of the ECO (runs/) shows
-the clusters in yellow and the ECO's own cells in green.
+tie net and routes them on the metal layers alone.
+
+Release 1.4 uses 28 of them in nine clusters beside the input read side, the elastic write side,
+the output timing and the FIFO's pointers: clusters 15, 19, 28, 30, 31, 32, 35, 39 and 40, as the
+kinds with one cell a cluster number them (cluster n holds inv, nand2 and nor2 number 2n - 1 and
+2n), all east of the SRAM column but cluster 30. 1,132 stay free:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - kind
+     - used
+     - free
+   * - sg13g2_inv_1
+     - 5
+     - 111
+   * - sg13g2_nand2_1
+     - 1
+     - 115
+   * - sg13g2_nor2_1
+     - 2
+     - 114
+   * - sg13g2_and2_1
+     - 5
+     - 53
+   * - sg13g2_or2_1
+     - 5
+     - 53
+   * - sg13g2_a21oi_1
+     - 2
+     - 56
+   * - sg13g2_o21ai_1, sg13g2_xnor2_1, sg13g2_mux2_1
+     - 1 each
+     - 57 each
+   * - sg13g2_a22oi_1
+     - 0
+     - 58
+   * - sg13g2_buf_2
+     - 2
+     - 56
+   * - sg13g2_sdfrbpq_1
+     - 3
+     - 55
+
+The three spare flops hold field_shown, field_counted and write_was_open, each on the clock leaf
+of its neighbours and stitched into their scan chain, so two core_clk chains and the vin_clk chain
+are one flop longer. No spare lies inside the SRAM channels, so a later change there reaches a
+cluster at up to about 250 um. The layout picture of release 1.4 (runs/) shows the used spares and
+the rerouted nets.
 
 Open items
 ==========
 
-* A field whose first row gives no output pixel (a row that breaks the line-end rule just ahead of
-  the field's first picture row) loses its field start, so that output field is not shown. The
-  specification's line-end rule says that the lines after a cut line are unaffected.
-* A field that starts late and is the first after an input loss or a core reset overruns the elastic
-  buffer and raises a drop, so the next field arrives in the wrong parity and stays black one field
-  longer than the specification gives.
-* A stream that stops one row after a picture line that was found and cut can leave the next
-  missing line in a slot, so a later line overruns and raises a drop.
-* At the full input rate, legal rows of 750 pixels at an H_OFFSET of 29 lose their last 2 pixels in
-  every second row, because the input FIFO leaves only 3 idle cycles between some rows where the
-  chroma flush needs 4. This was found while the ECO was planned, in release 1.2 and 1.3 alike.
-* core_rst_n still asserts asynchronously into the dropped-word count on the vin_clk side and into
-  the ring node's response register, so a core reset on the one edge that loads either can leave
-  INPUT_DROPPED wrong after the release or corrupt the response in flight.
+* core_rst_n still asserts asynchronously into the ring node's response register, so a core reset
+  on the ring_clk edge that loads a reply can corrupt the response in flight. Release 1.4 fixes
+  the vin_clk side's dropped-word count only.
+* The input read side's crossed reset reaches INPUT_DROPPED through the FIFO pointers' clear pins
+  in a path that misses setup at the slow corner by about 0.3 ns (the project's own check; the run
+  record gives the figure). At a slow die, hot, INPUT_DROPPED can take an unsettled value at the
+  core_clk edge after the read side enters an input reset.
+* A field whose picture lines meet a kept field start at the reader's first fetch of its own
+  picture line 0 (two field requests for one output field after an fs_lead change, with a scaling
+  write between them) is not decided by the interface specification.
 * Every SRAM power figure, and each total and drop that includes it, is an estimate from the SRAMs'
   own Liberty.
 * The drop is static. The dynamic drop at the edges where the eleven SRAMs switch together, and the

@@ -167,6 +167,39 @@ extraction. The records of the runs that decided something stand beside this tab
      - incremental: 2 gcell edges 2 tracks over the reserve, with free tracks
      - 0 (and 0 with the kit's extra rules)
      - 676,619 um2 (38,583 cells, 1,160 of them spares)
+   * - release 1.4 trial 1
+     - metal-only ECO on release 1.3's final layout, from its build, with the FIFO's empty term
+       behind one OR2: the release configuration's whole run (SIGNOFF FAIL on slack and on
+       coverage, whose case files the copy alone held)
+     - commit 0a1577e's RTL patches, edit files of trial 1
+     - -0.006
+     - -0.007
+     - +0.096
+     - changed nets only, routed with all others held
+     - 0
+     - 676,619 um2 (38,583 cells)
+   * - release 1.4 trials 2 to 4
+     - the same, with the empty term split on both sides of the SRAM column; sign-off slack and
+       electrical only, and the crossed-reset check (-0.571, -0.570 and -0.316 ns)
+     - edit files of each trial
+     - +0.247, +0.249, +0.256
+     - 0
+     - +0.096
+     - changed nets only
+     - not run
+     - 676,619 um2
+   * - release 1.4
+     - metal-only ECO on release 1.3's final layout by make signoff of a clean checkout with the
+       lock: the release configuration's whole run (SIGNOFF PASS, 31 passed), then signoff run
+       --release (SIGNOFF PASS, 31 passed); every own check passed but the crossed-reset timing
+       (-0.316 ns, in the pending list)
+     - commit 0a1577e
+     - +0.256
+     - 0
+     - +0.096
+     - changed nets only (101 rerouted)
+     - 0
+     - 676,619 um2 (38,583 cells, 1,160 spares, 28 of them used)
 
 (1) The kit's density rules fail without Activ and GatPoly fill, and a row of faults lies along
 y = 2125 um. The record of the first whole sign-off run gives the details.
