@@ -5,8 +5,8 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SYNTH_NETLIST = $(BUILD)/synth/castine_chip.v
 OUTLINE = $(BUILD)/flow/outline.tcl
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
-# The layout handed on is release 1.4's, the metal-only ECO on release 1.3's final layout.
-HANDOFF = $(BUILD)/metal/layout/6_final
+# The layout handed on is release 1.5's, a new layout of the thrice-patched copy after its ECO stage.
+HANDOFF = $(BUILD)/release-1.5/flow/6_final
 
 include tools/tools.mk
 include tools/equiv.mk
@@ -14,10 +14,15 @@ include ci.mk
 include checks.mk
 include eco/eco.mk
 include eco/metal/metal.mk
+include eco/release-1.5/release.mk
 
-.PHONY: all synth floorplan place cts grt route final views image check
-.DEFAULT_GOAL := all
+.PHONY: release all synth floorplan place cts grt route final views image check
+.DEFAULT_GOAL := release
 
+# Release 1.5's layout, from the thrice-patched copy.
+release: r15-layout
+
+# Release 1.2's layout, from rtl/, and the stages of whichever copy RTL_FILES names.
 all: final check
 
 synth: $(SYNTH_NETLIST)
@@ -68,14 +73,14 @@ $(FINAL).gds: $(FLOW_RESULTS)/6_final.gds $(OUTLINE) flow/fill.py
 	  > $(FINAL)_front_fill.log 2>&1 || { tail -5 $(FINAL)_front_fill.log; exit 1; }
 
 # HAND-OFF VIEWS
-# GDS, netlist, LEF and Liberty at three corners of the layout handed on (release 1.4's), its SPEF at each corner
+# GDS, netlist, LEF and Liberty at three corners of the layout handed on (release 1.5's), its SPEF at each corner
 # from sign-off's own extraction, and the constraints of each mode with their sourced files written in.
 VIEWS = $(BUILD)/views
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES = func shift bist capture
 VIEW_PARASITICS = $(BUILD)/signoff/views/parasitics
 
-views: metal-all $(addprefix $(VIEWS)/castine_chip,.lef _slow.lib _typ.lib _fast.lib .v .gds) \
+views: $(R15_BUILD)/final.done $(addprefix $(VIEWS)/castine_chip,.lef _slow.lib _typ.lib _fast.lib .v .gds) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/castine_chip_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/castine_chip_$(mode).sdc)
 
@@ -149,20 +154,27 @@ check: $(FLOW_RESULTS)/3_5_place_dp.def
 	python3 flow/check_floorplan.py --def $< --config flow/config.mk --netlist $(SYNTH_NETLIST)
 
 # SIGN-OFF
-# Release 1.4 from a clean checkout. The frozen design is release 1.2's layout with its ECO stage, which repairs
-# setup against sign-off's own parasitics of the routed layout; its database, netlist, parasitics and GDS take
-# the place of the final layout. Release 1.3's functional ECO then runs on that database, and release 1.4's
-# metal-only ECO on release 1.3's, each on sign-off's own parasitics of its start. The release configuration
-# runs whole and at the release bar, each in a folder of its own, and the own checks run from the twice-patched
-# copy on release 1.4's layout. Each step after the metal-only ECO runs even when an earlier one fails, and the
-# target fails if any did.
-.PHONY: signoff frozen release-1.3 eco-checks metal-checks
+# Release 1.5 from a clean checkout: the thrice-patched copy's layout with its ECO stage on sign-off's own
+# parasitics, the release configuration whole and at the release bar, each in a folder of its own, the own checks
+# from the copy on that layout, and the views and their read-back. Each step after the layout runs even when an
+# earlier one fails, and the target fails if any did. Releases 1.2 to 1.4 are rebuilt by the targets after it,
+# which are no part of it.
+.PHONY: signoff frozen release-1.3 release-1.4 eco-checks metal-checks r15-checks
+signoff: $(R15_BUILD)/final.done
+	signoff run $(RELEASE_CONFIG) -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/castine; \
+	  status=$$?; \
+	  signoff run $(RELEASE_CONFIG) -D build=$(BUILD) --release -j $(THREADS) --out $(BUILD)/signoff/release \
+	  || status=1; \
+	  $(MAKE) --no-print-directory r15-checks || status=1; \
+	  $(MAKE) --no-print-directory views check-views || status=1; exit $$status
+
+# Release 1.2's layout with its ECO stage, as release 1.2's make signoff built it.
 frozen: all
 	signoff run signoff/castine.toml -D build=$(BUILD) --only parasitics -j $(THREADS) --out $(BUILD)/signoff/routed
 	$(MAKE) --no-print-directory eco ECO_SPEF_DIR=$(BUILD)/signoff/routed/parasitics
 	for view in odb def v sdc spef gds; do cp $(BUILD)/flow/eco/6_final.$$view $(FINAL).$$view; done
 
-# Release 1.3's layout, rebuilt, and sign-off's own extraction of it for the metal-only ECO and its checks.
+# Release 1.3's layout, rebuilt, and sign-off's own extraction of it for the metal-only ECO.
 ECO_SIGNOFF_PARASITICS = $(BUILD)/signoff/eco-routed/parasitics
 
 release-1.3: frozen
@@ -170,14 +182,13 @@ release-1.3: frozen
 	md5sum $(ECO_LAYOUT)/6_final.def $(ECO_LAYOUT)/6_final.gds
 	signoff run signoff/castine-eco.toml -D build=$(BUILD) --only parasitics -j $(THREADS) --out $(dir $(ECO_SIGNOFF_PARASITICS))
 
-signoff: release-1.3
+# Release 1.4's layout, rebuilt, and sign-off's own extraction of it for its checks.
+METAL_SIGNOFF_PARASITICS = $(BUILD)/signoff/metal-routed/parasitics
+
+release-1.4: release-1.3
 	$(MAKE) --no-print-directory metal-all METAL_START_SPEF_DIR=$(ECO_SIGNOFF_PARASITICS)
-	signoff run $(RELEASE_CONFIG) -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/castine; \
-	  status=$$?; \
-	  signoff run $(RELEASE_CONFIG) -D build=$(BUILD) --release -j $(THREADS) --out $(BUILD)/signoff/release \
-	  || status=1; \
-	  $(MAKE) --no-print-directory metal-checks || status=1; \
-	  $(MAKE) --no-print-directory views check-views || status=1; exit $$status
+	md5sum $(METAL_LAYOUT)/6_final.def $(METAL_LAYOUT)/6_final.gds
+	signoff run signoff/castine-metal.toml -D build=$(BUILD) --only parasitics -j $(THREADS) --out $(dir $(METAL_SIGNOFF_PARASITICS))
 
 # The patched copies hold the ECOs' benches and check scripts. Their checks read the layout and netlists of their
 # release, and the power report gives the workloads' power and IR drop at 1.25 times full load.
@@ -195,33 +206,46 @@ eco-checks: eco-all
 	    || status=1; \
 	  exit $$status
 
-# The crossed-reset timing runs on release 1.3's layout too, for the record's before and after.
+# Release 1.4's checks, from the twice-patched copy on release 1.4's layout and sign-off's extraction of it. They
+# are not part of make signoff.
+METAL_HANDOFF = $(METAL_LAYOUT)/6_final
 METAL_CHECK_VARS = BUILD=$(abspath $(METAL_BUILD))/checks THREADS=$(THREADS) SYNTH_NETLIST=$(abspath $(METAL_SYNTH_NETLIST)) \
-  CHECK_NETLIST=$(abspath $(HANDOFF)).v CHECK_DEF=$(abspath $(HANDOFF)).def CHECK_SPEF=$(abspath $(HANDOFF)).spef \
-  CHECK_SDC=$(abspath $(HANDOFF)).sdc CHECK_SPEF_DIR=$(abspath $(BUILD))/signoff/castine/parasitics
+  CHECK_NETLIST=$(abspath $(METAL_HANDOFF)).v CHECK_DEF=$(abspath $(METAL_HANDOFF)).def CHECK_SPEF=$(abspath $(METAL_HANDOFF)).spef \
+  CHECK_SDC=$(abspath $(METAL_HANDOFF)).sdc CHECK_SPEF_DIR=$(abspath $(METAL_SIGNOFF_PARASITICS))
 
 metal-checks: metal-all
 	status=0; \
 	  $(MAKE) --no-print-directory -C $(METAL_SRC) $(METAL_CHECK_VARS) checks || status=1; \
 	  $(MAKE) --no-print-directory -C $(METAL_SRC) $(METAL_CHECK_VARS) power-report || status=1; \
-	  python3 $(METAL_SRC)/scripts/run_extra_bench.py --config $(RELEASE_CONFIG) --var build=$(abspath $(BUILD)) \
+	  python3 $(METAL_SRC)/scripts/run_extra_bench.py --config signoff/castine-metal.toml --var build=$(abspath $(BUILD)) \
 	    --work $(abspath $(METAL_BUILD))/checks/extra_bench --sim='$(CHECK_SIM)' --sim-netlist='$(CHECK_SIM_NETLIST)' \
 	    || status=1; \
-	  $(MAKE) --no-print-directory -C $(METAL_SRC) BUILD=$(abspath $(METAL_BUILD))/checks/release-1.3 THREADS=$(THREADS) \
-	    CHECK_NETLIST=$(abspath $(ECO_LAYOUT))/6_final.v CHECK_SPEF_DIR=$(abspath $(ECO_SIGNOFF_PARASITICS)) \
-	    check-reset-timing || status=1; \
+	  exit $$status
+
+# Release 1.5's checks, from the thrice-patched copy on the layout handed on and sign-off's extraction of it.
+R15_CHECK_VARS = BUILD=$(abspath $(R15_BUILD))/checks THREADS=$(THREADS) SYNTH_NETLIST=$(abspath $(R15_BUILD))/synth/castine_chip.v \
+  CHECK_NETLIST=$(abspath $(HANDOFF)).v CHECK_DEF=$(abspath $(HANDOFF)).def CHECK_SPEF=$(abspath $(HANDOFF)).spef \
+  CHECK_SDC=$(abspath $(HANDOFF)).sdc CHECK_SPEF_DIR=$(abspath $(BUILD))/signoff/castine/parasitics
+
+r15-checks: $(R15_BUILD)/final.done
+	status=0; \
+	  $(MAKE) --no-print-directory -C $(R15_SRC) $(R15_CHECK_VARS) checks || status=1; \
+	  $(MAKE) --no-print-directory -C $(R15_SRC) $(R15_CHECK_VARS) power-report || status=1; \
+	  python3 $(R15_SRC)/scripts/run_extra_bench.py --config $(RELEASE_CONFIG) --var build=$(abspath $(BUILD)) \
+	    --work $(abspath $(R15_BUILD))/checks/extra_bench --sim='$(CHECK_SIM)' --sim-netlist='$(CHECK_SIM_NETLIST)' \
+	    || status=1; \
 	  $(MAKE) --no-print-directory check-delay-sim || status=1; \
 	  exit $$status
 
-# The reset offset sweeps of the twice-patched bench on release 1.4's netlist, with the delays of sign-off's
+# The reset offset sweeps of the thrice-patched bench on the netlist handed on, with the delays of sign-off's
 # parasitics at the slow and fast corners.
 DELAY_SIM_PARASITICS = $(abspath $(BUILD))/signoff/castine/parasitics
 
 .PHONY: check-delay-sim
-check-delay-sim: metal-rtl
+check-delay-sim: r15-rtl
 	python3 scripts/run_delay_sim.py --netlist $(abspath $(HANDOFF)).v \
 	  --corner slow_1p08V_125C=$(DELAY_SIM_PARASITICS)/slow_1p08V_125C.spef \
 	  --corner fast_1p32V_m40C=$(DELAY_SIM_PARASITICS)/fast_1p32V_m40C.spef \
-	  --runs reset_vin reset_ring --src $(abspath $(METAL_SRC)) --platform-dir $(PLATFORM_DIR) \
+	  --runs reset_vin reset_ring --src $(abspath $(R15_SRC)) --platform-dir $(PLATFORM_DIR) \
 	  --threads $(THREADS) --plusarg=+period_ns=7.407 --sim='$(CHECK_SIM)' --sim-sdf='$(CHECK_SIM_SDF)' \
-	  --work $(abspath $(METAL_BUILD))/checks/delay_sim
+	  --work $(abspath $(R15_BUILD))/checks/delay_sim
