@@ -17,8 +17,11 @@ pad) from the requirements and the plan alone, and its cases are numbered P. A s
 plan's sections for the release 1.3 ECO from the requirements, the plan and the specification,
 before the patches were written, and its cases are numbered E. Case E-4 comes from the reset
 section's own analysis. A seventh review worked the draft of the plan's section for the release 1.4
-ECO in the same way, before its patches were written, and its cases are E-5 to E-16. The fixes
-are part of the Castine-VSC design plan and the Castine-VSC interface specification.
+ECO in the same way, before its patches were written, and its cases are E-5 to E-16. An eighth
+review worked the plan's section for the release 1.5 ECO and its patches after they were written,
+from the requirements, the plan, the specification and the patched RTL, with short simulations of
+its own, and its cases are numbered R5. The fixes are part of the Castine-VSC design plan and the
+Castine-VSC interface specification.
 
 Covering tests are runs of the top-level testbench, named by their ``+test=`` argument, and of
 the extra bench beside it, named the same way. A case is open until its test or run exists and
@@ -614,6 +617,27 @@ give them.
        the plan's Targets give 0 cells added, removed, resized and moved, and the rerouted nets.
      - sign-off frozen, slack and electrical on release 1.4
      - closed when sign-off passes (run record "Release 1.4")
+   * - R5-1
+     - medium
+     - When the idle timeout ends a field whose open row has already made the last picture line, no
+       flush follows, and the line made from that row was neither abandoned nor cut at its stored
+       words, as the draft of the specification's sentence said. It is shown with the row's own
+       words, the rest of them once the row's end comes with the next field's EAV.
+     - No RTL change: that line belongs to the row whose end comes, and no other line is being
+       written before it comes. The interface specification (Video input) gives the case with no
+       line still due.
+     - none in the benches; the review's own run showed the row's own words
+     - closed: specification corrected
+   * - R5-2
+     - low
+     - The draft read the loss and stop flags two vin_clk edges after the request toggle, so a field
+       request waiting behind a repeat took up to 1.13 us to reach the pins at the slowest vin_clk
+       that the pacing allows (95 ns), against the specification's 1 us.
+     - The flags are read one edge after the toggle, which the one-edge skew of a toggle and a flag
+       that change together needs, and the window left open at a vin_clk stop stays two edges wide.
+     - request_while_stopped and loss_regain; the review's own bench of the request path, rerun on
+       the patched RTL, gives 0.94 us at a vin_clk period of 95 ns (release 1.4: 0.75 us)
+     - closed: runs pass
 
 The first review also checked and found sound: the pad counts per side with five VDD and five VSS,
 the pad ring against the die, the core of about 2.65 mm2 with 311 um strips, the keep-out clear of

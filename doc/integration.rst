@@ -29,7 +29,12 @@ no cell added, removed, moved or resized, and the base layers and the masks from
 release 1.3 (Castine-VSC design plan, Release 1.4 ECO). It fixes four faults that release 1.3
 listed and the vin_clk side of a fifth. Its changes at the ports are under Changes in release 1.4,
 and the spare cells left under Spare cells. Its status and figures are those of the run record
-"Release 1.4". The open items are listed at the end.
+"Release 1.4".
+
+Release 1.5 mends faults seen at release 1.4's ports and is a new layout of the patched RTL with
+release 1.2's flow (Castine-VSC design plan, Release 1.5). It carries no spare cells. Its changes at
+the ports are under Changes in release 1.5, and its status and figures are those of the run record
+"Release 1.5". The open items are listed at the end.
 
 Die and supplies
 ================
@@ -322,14 +327,14 @@ A reset of one domain alone, in operation:
    * - core_rst_n
      - Registers return to their reset values (run = 0, coef_invalid = 1), so the picture stays
        black until the chip is programmed again. adc_clk stops low, vout_clk and dac_sclk high,
-       vout_data = 000, dac_cs_n = 1, and fs_drop and fs_repeat go low at once. Input words are
-       discarded and ring commands are refused. After the release the raster restarts at line 1
-       and is aligned to the reference again after lock.
+       vout_data = 000, dac_cs_n = 1, and fs_drop and fs_repeat go low within 9 ns of the pin's
+       fall. Input words are discarded and ring commands are refused. After the release the raster
+       restarts at line 1 and is aligned to the reference again after lock.
    * - vin_rst_n
-     - The input capture, the FIFO and the request path are reset, and fs_drop and fs_repeat go
-       low at once. The field under way is cut, and its missing picture lines are underruns up to
-       the next field start. Registers, ring and output raster go on. Since release 1.3 a reset of
-       any length leaves input_lost clear while vin_clk runs.
+     - The input capture, the FIFO and the request path are reset, and fs_drop and fs_repeat go low
+       within 9 ns of the pin's fall. The field under way is cut, and its missing picture lines are
+       underruns up to the next field start. Registers, ring and output raster go on. Since release
+       1.3 a reset of any length leaves input_lost clear while vin_clk runs.
    * - ring_rst_n
      - The ring node is reset, ring_dout = 0 and a frame under way is lost. A write whose frame has
        ended is applied whole or not at all. Registers, counters and the picture go on.
@@ -627,7 +632,7 @@ folder. They are built, never committed.
      - the constraints of each mode as one file, with the shared clock, port and crossing files
        written in where the mode sources them
 
-* The views come from release 1.4's layout, which ``make views`` builds first.
+* The views come from release 1.5's layout, which ``make views`` builds first.
 * The SDC views set no propagated clocks. A timing run on the views propagates them, as the
   project's read-back does (``make check-views``), which reads every view back with the placer and
   the timer, each mode and corner in a session of its own.
@@ -677,8 +682,33 @@ What a legal use shows at the ports is unchanged, apart from these:
   layout's delays). A frame store that samples the pins twice sees a cut request as none when the
   reset falls at least 9 ns before its second sampling edge.
 
+Changes in release 1.5
+======================
+
+What a legal use shows at the ports is unchanged, apart from these:
+
+* An output field without a kept field (no field answered, or one discarded for its parity) is
+  black. Release 1.4 could show lines that an earlier field of the same parity had left.
+* The field idle timeout is 18,000 core cycles without an active word entering the core, above the
+  longest gap that the pacing allows (17,280 cycles in 625 at 1:1). Release 1.4 ended legally paced
+  fields after 12,000. A BIST start waits for the input field under way to end.
+* A field that the timeout ends while its last row's last pixel is still in the input port takes
+  that row's whole words, and a line that ends short shows black past its last word. Release 1.4
+  could show words of an older row.
+* A line of 3k + 1 pixels keeps its last whole word when its last word is written while it is shown.
+* No frame-store request is raised while vin_clk is missing, and a field request raised before it
+  stopped is cleared. Each pulse starts one vin_clk cycle later than in release 1.4.
+* A change of the reference's line numbering realigns the raster within two field periods. A single
+  corrupt reference field start does not move it.
+* After a core reset the first clk27 and spi_clk phases are whole (no 11 ns vout_clk low pulse),
+  and words 0 to 1439 of line 1 are black from word 0.
+* ELASTIC_UNDERRUN counts the missing lines of a field cut by a field start with no request
+  outstanding, and a BIST start clears STATUS.bist_done.
+
 Spare cells
 ===========
+
+Release 1.5's layout carries no spare cells. What follows holds for releases 1.3 and 1.4.
 
 Release 1.3 carries 1,160 spare cells for later metal-only changes, in 58 clusters on a 150 um grid
 over the standard-cell area, clear of the SRAM column and its channels, the keep-out and the pads.
@@ -741,6 +771,9 @@ the rerouted nets.
 Open items
 ==========
 
+* A drop or repeat request that reaches the frame-store port within the last two vin_clk edges
+  before vin_clk stops still goes out at the first edges after vin_clk returns, so the frame store
+  can skip or repeat one more field after such a loss.
 * core_rst_n still asserts asynchronously into the ring node's response register, so a core reset
   on the ring_clk edge that loads a reply can corrupt the response in flight. Release 1.4 fixes
   the vin_clk side's dropped-word count only.

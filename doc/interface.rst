@@ -289,12 +289,14 @@ only, and RC read with any write clearing it.
      - DROP_REQUESTS
      - RC
      - 0
-     - [15:0] fs_drop pulses (drop alone)
+     - [15:0] drop requests (fs_drop alone), counted when the request is launched, also when a
+       reset or an input loss keeps it from the pins
    * - 0x18
      - REPEAT_REQUESTS
      - RC
      - 0
-     - [15:0] fs_repeat pulses (repeat alone)
+     - [15:0] repeat requests (fs_repeat alone), counted when the request is launched, also when a
+       reset or an input loss keeps it from the pins
    * - 0x19
      - PHASE_ERROR
      - RO
@@ -309,7 +311,7 @@ only, and RC read with any write clearing it.
      - COEF_ADDR
      - RW
      - 0
-     - [5:0] phase, [9:8] bank (0 coef_y, 1 coef_c, 2 coef_v)
+     - [5:0] phase, [9:8] bank (0 coef_y, 1 coef_c, 2 coef_v), and bank 3 writes nothing
    * - 0x21
      - COEF_DATA0
      - RW
@@ -373,7 +375,7 @@ only, and RC read with any write clearing it.
      - a coefficient write is waiting for its SRAM
    * - 9
      - output_field
-     - F of the output line being sent
+     - F of the output line being sent. It reads 0 from a core reset until the EAV of line 2
    * - 10
      - picture_running
      - the active picture is enabled (run, input present, coefficients valid, no BIST). It rises
@@ -439,7 +441,7 @@ a rising edge and samples ring_dout on the rising edge.
    * - [39:32]
      - address of the command
    * - [31:0]
-     - read data for a read, the written value for a write, 0 when refused
+     - read data for a read, the command's write data for a write, 0 when refused
 
 A command is refused, and has no effect, while the core is in reset or while the node still waits
 for the core's reply to the previous command. With the 16-cycle gap observed, a command is applied
@@ -464,13 +466,21 @@ included, and it may leave out blanking words. Words with vin_valid low are igno
 * Pixel index i counts from 0 at the first active pixel of a line. C of even pixels is Cb and of
   odd pixels Cr. A line has an even number N of pixels, 2 to 1920.
 * A field starts at the first active line after a TRS with V = 1, or at the first active line whose
-  F differs from the previous line's. Its rows r = 0 to R - 1 are its active lines in order, R at
-  most 540.
-* A field ends at the next TRS with V = 1 after its last active line, after 12,000 core cycles
-  without an active word, or at the next field start. At a TRS or after that time, rows that the
+  F differs from the previous line's. After a reset the first TRS only sets F, so the line after it
+  starts a field only when that TRS has V = 1. Its rows r = 0 to R - 1 are its active lines in
+  order, R at most 540.
+* A field ends at the next TRS with V = 1 after its last active line, after 18,000 core cycles in
+  which no active word has entered the core, or at the next field start. An active word enters the
+  core when the next valid word reaches the input port, so a row's last pixel enters with the next
+  line's EAV, and the pacing below leaves at most 17,280 core cycles (625 at 1:1) between two such
+  entries. At a TRS or after that time, rows that the
   vertical scaler needs beyond the last are taken as the last row, and later rows are not used
   until the next field start. At a field start the picture lines still due are lost, as under
-  Where requests meet.
+  Where requests meet. When the timeout ends a field while its last row's last pixel still waits in
+  the input port, the lines still due repeat the whole three-pixel words of output that the row has
+  given and end after them, and the line being made from the row is abandoned when the first of
+  them starts. With no line still due, that line takes the rest of the row when the row's end
+  comes.
 
 Frame-store interface
 =====================
@@ -523,7 +533,8 @@ When the chip raises each request:
 
 * Field request: once per output field, at the EAV that begins the line FS_LEAD lines before the
   field's first picture line (window line out_top), while CONTROL.run = 1 and no BIST run is under way. It reaches the
-  pins within 1 us. Field requests continue while the input is lost.
+  pins within 1 us. Field requests continue while the input is lost with vin_clk running, and none is
+  raised while vin_clk is missing (Input loss and regain).
 * Drop: when the first field to start after a field request has the wrong parity (F xor
   field_invert differs from the output field it would fill), and when a picture line is lost to an
   elastic overrun (at most once per output field), except as under Overrun and underrun.
@@ -546,11 +557,11 @@ Each field is sent in slots of P vin_clk cycles:
 * slots 1 to R: one active line each, its EAV, its SAV (V = 0) and its N pixels;
 * slot R + 1: the EAV and SAV of the V = 1 line after the last active line, which ends the field.
 
-The first word of slot 0 follows the field request within 40 us. Each slot begins P cycles after
-the previous one and its words end within it. P is the output line period divided by the vertical
-ratio, rounded down: P = floor(T_line x f_vin x 65536 / V_STEP), where f_vin is the vin_clk
-frequency and T_line is 1716 (525) or 1728 (625) periods of 27 MHz. The elastic occupancy that
-follows is derived in the Castine-VSC design plan, section Elastic occupancy.
+Slot 0 begins with its first word, which follows the field request within 40 us. Each slot begins P
+cycles after the previous one and its words end within it. P is the output line period divided by
+the vertical ratio, rounded down: P = floor(T_line x f_vin x 65536 / V_STEP), where f_vin is the
+vin_clk frequency and T_line is 1716 (525) or 1728 (625) periods of 27 MHz. The elastic occupancy
+that follows is derived in the Castine-VSC design plan, section Elastic occupancy.
 
 The first field start after a field request gives the field for the output field that the request
 announced. A field that starts without a request is discarded. A field of the wrong parity is
@@ -661,7 +672,8 @@ are clipped to 004 to 3FB. The whole active picture is black while run = 0, whil
 (until a field start after regain), while coef_invalid = 1 and from the stop for a BIST run.
 Input loss and coef_invalid take effect from the next line. Run and BIST take effect at the first
 window line of a field, and the picture returns only there. A missing picture line repeats the line
-shown before it in the same field, or is black for picture line 0.
+shown before it in the same field, as the buffer holds that line when it is read again, or is black
+for picture line 0.
 
 The latency from the generator's count to the pad is fixed and at most 6 core cycles.
 
@@ -722,17 +734,22 @@ Lock and alignment
 
 * A line edge with abs(e) <= LOCK_WINDOW counts inside, and one outside the window counts outside.
   Once two whole lines have passed without any sync pulse, each further line without one counts
-  outside. Equalizing and broad pulses count neither way.
+  outside, so the third line edge due after the last sync pulse is the first to count outside, and
+  ref_locked falls about six lines after that pulse. Equalizing and broad pulses count neither
+  way.
 * ref_locked rises after 16 consecutive inside counts and falls after 4 consecutive outside
   counts.
-* At the first reference field start after ref_locked rises, the timing generator sets its line
-  number to the reference's, once per lock. From then on output line N's 0H falls on the
-  reference's line N edge, within the lock window. At the pins, the vout_clk rising edge that
-  samples the XYZ word of the EAV beginning line N comes 28.5 words (1055.6 ns) before the
-  reference's line N 0H, within the lock window. The alignment happens within two field periods
-  of lock.
+* While ref_locked = 1, a reference field start whose line number differs from the timing
+  generator's sets the generator's line number to the reference's, unless the reference field start
+  before it agreed with the generator. The first field start after a core reset aligns at once, and
+  a single corrupt field start does not move the raster. From the alignment on, output line N's 0H
+  falls on the reference's line N edge, within the lock window. At the pins, the vout_clk rising edge that samples the XYZ
+  word of the EAV beginning line N comes 28.5 words (1055.6 ns) in 525 and 20.5 words (759.3 ns) in
+  625 before the reference's line N 0H, within the lock window. The alignment happens within two
+  field periods of lock, and of a change of the reference's line numbering.
 * The picture in the fields around the alignment is not specified. From the second output field
-  after it the normal rules apply.
+  after it the normal rules apply, but LINE_OVERRUN may still count one field of that period in the
+  second output field after it.
 
 DAC interface
 =============
@@ -780,7 +797,7 @@ In 1080i the F = 0 field is upper, with active lines 21 to 560 (F = 0) and 584 t
      - 0x3D (field_invert 1)
      - 0x3D (field_invert 1)
      - 0x3B (standard 1)
-     - 0x39
+     - 0x49 (fs_lead 4)
    * - H_STEP
      - 0x02AAAB (2.667)
      - 0x030000
@@ -822,12 +839,12 @@ In 1080i the F = 0 field is upper, with active lines 21 to 560 (F = 0) and 584 t
      - 2,534
      - 4,719
 
-CONTROL is given with run, pll_enable and fs_lead = 3. Without a reference, pll_enable is 0 and
-CONTROL is 0x35, 0x35, 0x33 and 0x31. The 3:1 case is the full-load workload, a 640-pixel picture
-centred on black. In SD 525 the F = 0 field's first active line is line 20, above the window, so
-its V_OFFSET0 skips one row. The setup ends by clearing coef_invalid after the coefficients are
-loaded and then setting run. The field request is timed from the first picture line, so the
-elastic occupancy of the design plan holds for any out_top.
+CONTROL is given with run, pll_enable and the fs_lead that the field lead rule takes. Without a
+reference, pll_enable is 0 and CONTROL is 0x35, 0x35, 0x33 and 0x41. The 3:1 case is the full-load
+workload, a 640-pixel picture centred on black. In SD 525 the F = 0 field's first active line is
+line 20, above the window, so its V_OFFSET0 skips one row. The setup ends by clearing coef_invalid
+after the coefficients are loaded and then setting run. The field request is timed from the first
+picture line, so the elastic occupancy of the design plan holds for any out_top.
 
 Programming rules
 =================
@@ -835,18 +852,54 @@ Programming rules
 The chip accepts a setting that breaks these rules, and its picture is then given only by the rules
 for overrun, underrun and late fields. For output field f, S = V_STEP / 65536 and n_i = (V_OFFSET_f
 + i * V_STEP) >> 16 is the row of picture line i as under Vertical. The input field that fills it
-has R rows of N pixels. All settings in the table under Programming meet the rules.
+has R rows of N pixels. All settings in the table under Programming meet the rules with the P
+given there.
 
 * Field lead. The rows above picture line 0 are sent after the field request too, so FS_LEAD has
-  to cover them. For every picture line i of both fields::
+  to cover them. With sigma = P / (f_vin x T_line) the slot period in output lines (at most 1 / S),
+  every picture line i of both fields must meet::
 
-    0.9 <= FS_LEAD + i - (n_i + t) / S <= 2.8
+    L_i <= FS_LEAD + i - (n_i + t) x sigma <= 3 - sigma
 
-  with t = 3, or t = 1 when V_STEP = 0x010000. The lower limit has each line written before it is
-  read at the frame store's longest latency of 40 us, and the upper one keeps the picture within
-  the four elastic slots. Each whole row of V_OFFSET_f thus takes about 1 / S line more lead.
-  FS_LEAD = 0 never meets the lower limit, and since FS_LEAD is at most 15, picture line 0 lies at
-  most about 14 S - t rows into the field.
+  with t = 4, or t = 2 when V_STEP = 0x010000, and n_i + t taken as at most R + 2. The newest row of
+  the line is n_i + t - 2. The upper limit has each line's first pixel reach the elastic buffer only
+  after the read of the line three above it has freed a slot, when the frame store answers at once
+  and sends each slot's words from its start. The lower limit has every word of the line written
+  before it is read, when the frame store answers 41 us after the EAV of the request (1 us to reach
+  the pins and 40 us to answer) and sends each slot's words at one a cycle up to the slot's end::
+
+    L_i = L_0 + (largest g - c over the words of line i)
+    L_0 = (41.35 us + 32 / f_vin) / T_line
+
+  L_0 is 0.66 with vin_clk at 74.25 MHz. c is the time in lines from the EAV to the word's read,
+  given under Overrun and underrun. g is the time in lines from the end of the newest row's slot to
+  the input word that it waits for. With e the newest input pixel that the word's last output pixel
+  uses (the larger of n + T/2 and 2m + T + 1 under Horizontal), g = -sigma (N - 2 - e) / P when e <=
+  N - 2, because a pixel leaves the input port with the word after it. Otherwise the word waits for
+  the next slot's EAV, and g = sigma (P - N - 8) / P, or sigma (P - 8) / P when the newest row is
+  the field's last. A last line made after the field's end has L_i = L_0. In the table under
+  Programming, L_i is at most 0.67, on the field's last line. Each whole row of V_OFFSET_f takes
+  sigma line more lead. FS_LEAD = 0 never meets the lower limit, and since FS_LEAD is at most 15,
+  picture line 0 lies at most about 14 S - t rows into the field.
+
+  At 1:1 the middle term is FS_LEAD - v - 2 + (v + 2 + i)(1 - sigma) for every line, with v the
+  whole rows of V_OFFSET_f. FS_LEAD - v is then 3 when every L_i is at most 1, and otherwise 4 (a
+  narrow picture at the left whose last words are read early), and 4 meets the upper limit only when
+  P is exact (sigma = 1, as 4,719 at 74.25 MHz). SD 525 at 1:1 has v = 1 in output field 0 and v = 0
+  in field 1, so it takes FS_LEAD 4 and an exact P. With sigma below 1 (P = 4,714 at 74.25/1.001
+  MHz) no setting keeps every line of such a picture whole:
+
+  - With FS_LEAD - v = 4, a line whose row r has (r + 1)(1 - sigma) x T_line above 0.45 us (from row
+    116 at 74.25/1.001 MHz) can find all four slots in use and overrun, when the frame store
+    answers at once and sends each row from the start of its slot.
+  - With SD 525 at FS_LEAD 3, output field 0 has no lead. A line can be missing when its row's
+    eleventh pixel arrives less than 0.8 us before the EAV that begins its window line, and every
+    line is missing when the frame store answers 11 us or more after the request and sends each row
+    at the end of its slot.
+  - With FS_LEAD - v = 3 for a narrow picture at the left, the words that use the last input pixel
+    and are read less than a + 0.01 - (N + 8) / P lines after the EAV can be black on every line,
+    where a is the time in lines from the request's EAV to slot 0 and each slot's words end at the
+    slot's end.
 * Last rows. Every picture line but the last has its rows inside the field: n_i <= R - 1 for the
   last line, and n_i + 2 <= R - 1 for the line before it when V_STEP is above 0x010000. Only the
   last line then takes the repeated last row at the field's end. Otherwise several lines are made
@@ -889,21 +942,23 @@ Shared resources
        are set, and the picture stays black until the coefficients are reloaded and coef_invalid is
        cleared.
    * - BIST start while the picture is not running
-     - BIST starts once the scaler pipeline has been quiet for 16,383 core cycles, without waiting
-       for a window line.
+     - BIST starts once the input field under way has ended and the scaler pipeline has been quiet
+       for 16,383 core cycles, counted from the start write or from that field's end, whichever is
+       later, without waiting for a window line.
    * - BIST start while bist_busy = 1
      - ignored
    * - the first field after an input loss or a core reset, starting after its output field's
        first window line
-     - The field is written, but the picture of that output field stays black, since input_lost
-       is still set at that line. It returns at the next field's first window line. Picture lines
-       of the late field beyond the four slots are lost without an overrun count or a drop. Any other
-       field that starts late is shown, with an underrun for each picture line not yet written
-       when it is read.
+     - The field starts when its first active word reaches the core (with the word after it), and
+       the window line starts at its EAV. The field is written, but the picture of that output field
+       stays black, since input_lost is still set at that line. It returns at the next field's first
+       window line. Picture lines of the late field beyond the four slots are lost without an
+       overrun count or a drop. Any other field that starts late is shown, with an underrun for each
+       picture line not yet written when it is read.
    * - a field that starts with no field request outstanding
-     - The field is discarded. It is not written to the elastic buffer, its words are not counted
-       in INPUT_DROPPED, and no drop is raised. The line stores still take its rows, so it can be
-       cut as below.
+     - The field is discarded. It is not written to the elastic buffer and no drop is raised. With
+       run = 1 its words are not counted in INPUT_DROPPED, and the line stores still take its rows,
+       so it can be cut as below. With run = 0 its active words are counted in INPUT_DROPPED.
    * - a field that starts while bist_busy = 1, with no field request outstanding
      - Its active words are counted in INPUT_DROPPED, as is every active word from the end of the
        line under way at the BIST start. The scalers do not take it and no drop is raised. No field
@@ -964,18 +1019,19 @@ Each reset alone, asserted in mid-traffic:
      - The core, the register file and both sides of every crossing are reset. Registers take their
        reset values, coef_invalid = 1 and run = 0. clk27 and spi_clk stop low, so adc_clk is low,
        vout_clk and dac_sclk are high, vout_data = 000, dac_cs_n = 1 and dac_mosi = 0. fs_drop and
-       fs_repeat go low at once. Input words are discarded. Ring frames shift as usual but every
-       command is refused (10) and has no effect.
+       fs_repeat go low within 9 ns of the pin's fall. Input words are discarded. Ring frames shift
+       as usual but every command is refused (10) and has no effect.
      - The raster restarts at word 0 of line 1. Words 0 to 1439 carry black, and the first timing
        reference is the EAV of line 2 at word 1440 (F = 1, V = 1 in 525, F = 0, V = 1 in 625), after
-       the fixed output latency. The raster is aligned again after lock. A command whose
-       frame ends within 3 ring_clk cycles of the release may be refused, and later ones are done.
-       The input write side opens at the second or third vin_clk edge after release. Valid words
-       presented while it was held, with vin_rst_n high, are counted in INPUT_DROPPED after the
-       release (to within 3 words). Words counted before the reset and not yet in INPUT_DROPPED
-       are discarded, unless the reset falls within 3 vin_clk edges of the previous release. Decoding restarts at the next field start, and the active
-       words of the interrupted field that arrive before it are discarded and counted too. The
-       picture stays black until programmed.
+       the fixed output latency. The raster is aligned again after lock. A command whose frame ends
+       within 3 ring_clk cycles of the release may be refused, and later ones are done. The input
+       write side opens at the second or third vin_clk edge after release. Valid words presented
+       while it was held, with vin_rst_n high, are counted in INPUT_DROPPED when the first timing
+       code after the release arrives (to within 3 words). Words counted before the reset and not
+       yet in INPUT_DROPPED are discarded, unless the reset falls within 3 vin_clk edges of the
+       previous release. Decoding restarts at the next field start, and the active words of the
+       interrupted field that arrive before it are discarded and counted too. The picture stays
+       black until programmed.
    * - vin_rst_n
      - The input capture, both sides of the FIFO and both sides of the request path are reset, and
        fs_drop and fs_repeat go low within 9 ns. Words presented, and words still in the FIFO when its
@@ -984,7 +1040,7 @@ Each reset alone, asserted in mid-traffic:
        edges are still seen, so a reset of any length sets input_lost only by the field-start rule
        under Input loss and regain. The field under way is cut: the line being written is abandoned
        and its slot in the elastic buffer released, no later line of that field is written or
-       flushed, and the picture lines left are missing (underruns) until the next field start. A
+       flushed, and the picture lines left are missing (underruns) to the end of the output field. A
        field request due meanwhile is lost, which leads to a repeat for that output field.
        Registers, ring and raster are unaffected.
      - Words presented before the write side opens (second or third vin_clk edge) are counted in
@@ -1008,13 +1064,16 @@ Input loss and regain
   50 ms (6,750,000 core cycles), which one missing field never reaches and two always do.
   STATUS.input_lost is set.
 * The active picture is black from the next output line. The elastic buffer takes no more lines,
-  and drop and repeat requests not yet on the pins are cleared on both sides. A pulse already on
-  the pins completes, and no request raised before or during the loss is sent later.
+  and drop and repeat requests not yet on the pins are cleared on both sides. While vin_clk is
+  missing no request is raised, and a field request not yet on the pins is cleared too. A pulse
+  already on the pins completes, and no request raised before or during the loss is sent later.
 * Field requests go on with every output field while vin_clk runs.
 * Active words that reach the core while the input is lost are counted in INPUT_DROPPED. These are
   the rest of a line cut by the loss and every active word up to the field start that regains the
   input. The last pixel presented before vin_clk stops is among them, because it waits in the input
-  port for the word after it.
+  port for the word after it. When vin_clk stops right after the edge that takes that pixel, it is
+  still in the capture register and the pixel before it in the port's look-ahead, and both are
+  counted after vin_clk restarts.
 * The input is regained at the first field start with vin_clk running, which clears input_lost.
   If a field request is outstanding, that field is shown when its parity matches the output field
   it fills, and otherwise it is discarded with a drop. With no request outstanding it is discarded
@@ -1041,15 +1100,21 @@ and the picture resumes at once.
 Overrun and underrun
 --------------------
 
-A picture line that finds all four elastic slots in use is dropped and counted in
-ELASTIC_OVERRUN. A picture line is found when vout starts reading it if its first word has been
-written and its write has not been abandoned. Otherwise it is counted in ELASTIC_UNDERRUN and
-replaced as given under Active words. A word that is not in the buffer when it is read, after the
-line has started, is shown black. The line's last pixel reaches the buffer only with the next
-line's timing code, so a line is usually still being written when it starts to be shown.
-Underruns are counted only in an output field whose input field has started, which the chip takes
-to be the moment the first word of that field's first picture line is written to the elastic
-buffer.
+A picture line that finds all four elastic slots in use is dropped and counted in ELASTIC_OVERRUN. A
+line takes its slot with its first pixel and keeps it until the next line is read, or while it is
+repeated for a missing line. A picture line is found at the EAV that begins its window line if it
+belongs to the field kept for that output field, its first word has been written and its write has
+not been abandoned. Otherwise it is counted in
+ELASTIC_UNDERRUN and replaced as given under Active words. Word k >= 1 of the line (output pixels 3k
+to 3k + 2) is read six count words before it is shown, at count word 2 x out_left + 6k - 6 of the
+window line. A word that is not in the buffer when it is read, after the line has started, is shown
+black, and so is every word past the end of a line that ended short. A line whose write is abandoned after it was found shows black from then on, and whether it
+is also counted in ELASTIC_UNDERRUN is free. The line's last pixel reaches the buffer only with the
+next line's timing code, so a line is usually still being written when it starts to be shown.
+Underruns are counted only in an output field whose input field has started, which the chip takes to
+be the moment the first word of that field's first picture line is written to the elastic buffer,
+and from then to the end of the output field, also after a later field start that cuts the field or
+is discarded.
 
 An overrun is counted, and raises a drop, only in a field that starts while its output field is
 shown, and only up to a picture line of that output field that begins with

@@ -417,8 +417,9 @@ SD line.
 A section stopped by its gate holds its registers. Its last stage never holds a valid output
 while it is shut, because the vertical pipeline's valid bits keep the scaler's gate open, so the
 elastic buffer sees each output once. The end-of-field marker closes every field in normal
-running. The fallback for a field that no timing code closes, 12,000 cycles without a pixel (more
-than the 7,260-cycle gap between two SD rows), is counted on the running clock, and its expiry
+running. The fallback for a field that no timing code closes, 18,000 cycles without a pixel (more
+than the 17,280 cycles that legal pacing allows between two rows' pixels, in 625 at 1:1), is
+counted on the running clock, and its expiry
 holds the scaler's gate open until the field is closed and its lines still due are made.
 
 In test_mode the SRAM wrappers hold A_MEN, A_BIST_EN and A_BIST_MEN low. Scan shift opens every
@@ -937,85 +938,159 @@ active rows, one every pacing period P. So the distance between writing and read
 the start of every field, and a clock offset between the frame store and house reference (20 ppm
 gives 0.33 us over a field) cannot accumulate.
 
-Output picture line i is written while row n_i + 2 arrives, where n_i = floor(V_OFFSET + i x
-V_STEP) (row n_i at 1:1), and it is read from the start of window line OUT_TOP + i. With H the output
-line period, A the time from a line's EAV to its first active word (10.22 us in 525, 10.67 us in
-625), L the frame store's latency from the request to the first word, and S = V_STEP / 65536, the
-lead of reading over writing is, in lines,
+We count time in output lines (H, 63.56 us in 525 and 64 us in 625) from the EAV at which the
+request is raised. The request reaches the pins within 1 us and the frame store's first word
+follows within 40 us, so slot 0 begins at a, between 0 and 41 us (0.645 line in 525, 0.641 in 625).
+A slot lasts sigma = P / (f_vin x H) lines, which is 1 / S less the rounding of P (0.44988 against
+0.45000 at 2.22:1, exactly 1 at 1:1 with P = 4,719). Row r fills slot r + 1, and its words may lie
+anywhere in the slot, one a vin_clk cycle at most.
 
-  D_i = FS_LEAD + (A - L) / H - (n_i + 3) / S + i
+* Picture line i is made while its newest row arrives, row n_i + 2 or row n_i at 1:1, with n_i =
+  floor(V_OFFSET + i x V_STEP). With t = 4, or 2 at 1:1, that row's slot ends at a + (n_i + t)
+  sigma.
+* Within the row, output pixel j is made once the newest input pixel of its taps has reached the
+  horizontal scaler, n + 3 for luma and 2m + 7 for the chroma pair (LUMA_LEAD and CHROMA_LEAD in
+  ``hscale`` with H_TAPS = 6). A pixel leaves the input port only with the word after it, so the
+  output pixels whose taps reach the last input pixel wait for the next slot's EAV.
+* After the input word that releases it, an elastic word is written within 32 vin_clk cycles, the
+  longest that ``vin_port`` leaves an unannounced word in the FIFO (QUIET_EDGES), and about 40
+  core cycles of pipeline, which we round up to 0.35 us. The longest path is the line made after
+  the field's end, whose flush waits EOF_DELAY cycles for the end-of-field marker.
+* The reader takes word 0 of picture line i at the EAV that begins its window line, FS_LEAD + i,
+  and word k >= 1 six count words before it is shown, c_k = (A + 2 x OUT_LEFT + 6k - 6) / L lines
+  after that EAV, with A = 276 and L = 1,716 in 525 or 288 and 1,728 in 625 (``vout_fetch``).
+* A line takes a slot with its first pixel and gives it back when the reader takes word 0 of the
+  next line.
 
-where the 3 counts the two newest taps and the opening slot (at 1:1 the term is n_i + 1). A line
-occupies a slot from the start of its write until vout starts reading the next line, so at most
-ceil(D_i) + 1 slots are in use. The four slots overrun when D_i exceeds 3, and a line is late
-(underrun) when D_i is below its write time, 0.41 lines for an HD row and 0.15 lines for an SD
-row.
+The read of picture line i then leads the end of its newest row's slot by lambda_i - a lines, with
+lambda_i = FS_LEAD + i - (n_i + t) sigma. The interface specification's field lead rule bounds
+lambda_i from both sides.
 
-The table gives D_i over every line of each field with FS_LEAD = 3, OUT_TOP = 0 and a frame store
-latency of 64 vin_clk cycles (0.86 us), computed line by line with the pipeline delay (about 30
-core cycles) included. The margin is the extra frame store latency that the field takes before its
-first underrun.
+*Lower limit.* At the latest the frame store answers at a = 41 us and sends each slot's words at one
+a cycle up to the slot's end. A word whose newest input pixel e lies before the row's last then
+waits for pixel e + 1, which comes N - 2 - e cycles before the slot ends. A word that uses the last
+pixel waits for the next slot's EAV, P - N - 8 cycles into that slot, or P - 8 when the newest row
+is the field's last. In lines after the end of the newest row's slot that is g = -sigma (N - 2 - e)
+/ P or sigma (P - N - 8) / P. Every word is written before its read when
+
+  lambda_i >= L_0 + max over the words of (g - c_k),   L_0 = (41 us + 32 / f_vin + 0.35 us) / H
+
+and L_0 is 0.657 in 525 and 0.653 in 625 with vin_clk at 74.25 MHz. Word 0 of an HD row waits for
+input pixel 14, since its taps reach pixel 13 at 2.67:1 and at 3:1, so 1,905 pixels still follow it
+and g = -0.404 line in 525 (-0.401 in 625). At 1:1 it waits for pixel 10 and g = -0.150. The last
+words of a full-width line are read at c = 0.99, and those of the 640-pixel picture at 0.95. A word
+between them never sets the limit at 74.25 MHz, since the reader takes three output pixels every six
+count words (222 ns) and the input brings them in at most nine cycles (121 ns). The last line of
+each HD field in the table is made by the flush at the EAV of slot R + 1, so with n_i + t taken as
+at most R + 2 its limit is L_0.
+
+*Upper limit.* At the earliest the frame store answers at once and sends each slot's words from its
+start. The line's first pixel then reaches the buffer about 0.45 us after its slot starts at (n_i +
+t - 1) sigma (the request's crossing, 16 vin_clk cycles to input pixel 8 and the pipeline), and it
+finds a slot free once the reader has taken word 0 of line i - 3, at FS_LEAD + i - 3. We keep the
+0.45 us as margin, so lambda_i <= 3 - sigma. A clock offset of 20 ppm between the frame store and
+house reference moves the last rows by 0.33 us, inside that margin.
+
+The table gives lambda_i over every line of each field at 74.25 MHz, the largest lower limit, and
+the margins to both limits. The lower margin is also given as the extra frame store latency that the
+field takes, with every slot's words at its end, before its first late word.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 10 10 14 12 12 12
+   :widths: 24 8 8 10 8 12 8 14 10
 
    * - mode
      - P (vin_clk)
+     - sigma
      - output field
-     - D (lines)
-     - slots in use
-     - overrun margin (lines)
-     - latency margin (us)
+     - FS_LEAD
+     - lambda (lines)
+     - lower limit
+     - lower margin (lines, us)
+     - upper margin (lines)
    * - 1080i/59.94 to 525, 2.67:1 or 3:1
      - 2,123
+     - 0.4499
      - 1 (upper)
-     - 1.69 to 2.15
-     - 2 to 4
-     - 0.85
-     - 82
+     - 3
+     - 1.10 to 1.56
+     - 0.66
+     - 0.51, 32
+     - 0.99
    * - 1080i/59.94 to 525, 2.67:1 or 3:1
      - 2,123
+     - 0.4499
      - 0 (lower)
-     - 1.39 to 1.85
-     - 2 to 3
-     - 1.15
-     - 63
+     - 3
+     - 0.80 to 1.26
+     - 0.66
+     - 0.51, 32
+     - 1.29
    * - 1080i/50 to 625
      - 2,534
+     - 0.5332
      - 0 (upper)
-     - 1.48 to 1.99
-     - 2 to 3
-     - 1.01
-     - 69
+     - 3
+     - 0.80 to 1.31
+     - 0.65
+     - 0.33, 21
+     - 1.16
    * - 1080i/50 to 625
      - 2,534
+     - 0.5332
      - 1 (lower)
-     - 1.21 to 1.73
-     - 2 to 3
-     - 1.27
-     - 52
+     - 3
+     - 0.53 to 1.05
+     - 0.65
+     - 0.28, 18
+     - 1.42
    * - SD 525 at 1:1
      - 4,719
+     - 1
      - 0 (lower)
-     - 1.14
-     - 2 to 3
-     - 1.86
-     - 63
+     - 4
+     - 1.00
+     - 0.67
+     - 0.33, 21
+     - 1.00
    * - SD 525 at 1:1
      - 4,719
+     - 1
      - 1 (upper)
-     - 2.14
-     - 3 to 4
-     - 0.86
-     - 126
+     - 4
+     - 2.00
+     - 0.67
+     - 1.33, 85
+     - 0
 
-P is given in cycles of the 74.25 MHz vin_clk. The SD field 0 starts one row later because its first
-row (line 20) lies above the window. The interface therefore allows the frame store up to 40 us of
-latency, which leaves at least 12 us in every mode. A picture placed lower in the window (OUT_TOP
-above 0) moves the request later by the same number of lines, so the occupancy does not change.
-V_OFFSET does not move the request. Each whole row of it lowers D_i by 1 / S, so FS_LEAD has to
-make up for it, within the limits given under Programming rules in the interface specification.
+The least lower margin falls on the last line of each HD field, made after the field's end, except
+in field 1 of 625, where line 5 has lambda = 0.53 against a limit of 0.25. At 1:1 the words that use
+the last input pixel of the field's last row set the limit, since the next slot then holds only an
+EAV and an SAV and g = 0.998. The SD field 0 starts one row later because its first row (line 20)
+lies above the window. The 40 us that the interface allows the frame store thus leaves at least 18
+us in every mode, with every slot's words at its end. With vin_clk at 74.25/1.001 MHz (P = 2,121,
+2,531 and 4,714) the figures move by 0.06 line at most, except that SD 525 at 1:1 then misses the
+upper limit of field 1 by 0.015 line.
+
+At 1:1 lambda_i = FS_LEAD - v - 2 + (v + 2 + i)(1 - sigma) for every line, with v the whole rows of
+V_OFFSET, so the two limits leave FS_LEAD - v = 3 or 4, and 4 only with sigma = 1. SD 525 has v = 1
+in field 0 and v = 0 in field 1 and takes FS_LEAD 4. When P is rounded down (4,714 at 74.25/1.001
+MHz) each slot starts 3.85 ns earlier against the output than the one before, which passes the 0.45
+us margin at row 116, so from there a line of field 1 can overrun when the frame store answers at
+once. FS_LEAD 3 instead leaves field 0 at lambda = 0. Its word 0 then waits for input pixel 10,
+which comes 709 cycles (9.56 us) before the end of the row's slot when the row is sent at the slot's
+end, and is written about 0.2 us later. The line is missing when a exceeds 9.36 us plus its slot's
+drift (up to 0.94 us), so every line is missing once the frame store answers 11 us or more after the
+request. A narrow picture at the left whose last words are read at c below sigma (P - N - 8) / P -
+0.34 has L_i above 1, so it also needs FS_LEAD - v = 4 and overruns as above when P is rounded down.
+With 3 (lambda = 1), a word that uses the last input pixel is late when a + 0.01 - (N + 8) / P
+exceeds its c, which with 100 pixels at OUT_LEFT 0 (last words from word 30, c = 0.262) means an
+answer later than about 17 us.
+
+A picture placed lower in the window (OUT_TOP above 0) moves the request later by the same number of
+lines, so the occupancy does not change. V_OFFSET does not move the request. Each whole row of it
+lowers lambda_i by sigma, so FS_LEAD has to make up for it, within the limits given under
+Programming rules in the interface specification.
 
 Test
 ====
@@ -1646,3 +1721,152 @@ Targets
      - the 93 nets that the edits change (28 of them new), among them the spares' tie nets and
        the scan and reset nets of the three spare flops, and the nets of the router's own
        re-drawing around the new pins, with room for spare buffers from the repair
+
+Release 1.5
+===========
+
+Release 1.5 mends faults seen at the ports of release 1.4, each with every input inside the interface
+specification. The RTL and test changes are patches in eco/release-1.5/, one for each fault, which make
+applies after release 1.3's and release 1.4's patches to a copy under the build folder. Release 1.5 is a
+new layout of that copy with release 1.2's flow and its ECO stage on sign-off's own parasitics, so the
+layout handed on no longer rests on releases 1.3 and 1.4, whose scripts stay in the tree for their own
+rebuilds.
+
+A functional ECO on release 1.4's routed database was tried first, with release 1.3's patch script
+and ECO script. The patch came to 978 cells added, 870 removed and 359 clock pins moved, since the
+elastic buffer's field gate and packing registers change for many registers, and the detailed route
+of the 1,812 nets it touched ended with 7,092 violations, nearly all shorts against the VDD and VSS
+stripes on Metal5 west of the SRAM column, with and without the database's missing global connection
+rules set again. Release 1.3's ECO on release 1.2's flow database had routed clean. The cause was not
+found, and the new layout routed with no violation. It carries no spare cells, since release 1.3's
+bank was added by that release's ECO script.
+
+Lines of an older field
+-----------------------
+
+*Rule.* A picture line that is not found repeats the line shown before it in the same field, or
+is black for picture line 0, and a field discarded for its parity leaves its output field black
+(interface specification, Active words, Overrun and underrun, Field parity mismatch).
+
+*Cause.* Slots are released only by reads, and a slot is tagged by F and picture line alone. Where
+an output field got no field, or discarded one, the next output field of that parity found the
+lines that an earlier field had left, picture line 242 after a two-field loss and picture line 0
+of a late first field. Releasing the slot spared at a new line when the reader's field changes
+mends those two cases but not a run toggle with the picture off, where no read happens.
+
+*Change.* ``elastic`` finds a line only when the raster's output field has its kept field:
+``field_kept`` is cleared whenever the raster's field bit changes and set at the first line of a
+kept field, and ``read_hit`` takes it as a term. The field bit always changes between an output
+field's last picture line and the next request line, for 525 and 625 and any FS_LEAD. Two
+registers.
+
+*Test.* older_line_gap and older_line_parity.
+
+Field idle timeout
+------------------
+
+*Rule.* Field format and pacing lets a row's words lie anywhere in its slot, and a row's last pixel
+enters the core only with the next row's EAV.
+
+*Cause.* The timeout of 12,000 cycles was sized against the regular 7,260-cycle gap between SD
+rows. A row at the start of its slot followed by a row at the end of its own leaves 2P - 15 - 2N
+vin_clk cycles between entries, 17,160 core cycles in 525 and 17,280 in 625 at 1:1 (9,152 and
+9,216 at 1.875:1, 7,722 and 7,776 at 2.22:1).
+
+*Change.* FLUSH_GAP is 18,000 cycles, 720 above the longest legal gap, on a 15-bit ``field_gap``.
+Since the timeout is now longer than BIST's 16,383 quiet cycles, BIST also waits for the field
+under way to close, or a field left open by the stop would flush into SRAMs that BIST owns. One
+register.
+
+*Test.* idle_gap_pacing sends SD 525 at 1:1 with every eighth row late in its slot and passes for
+any timeout from 17,100 cycles up.
+
+Open row at a field's end
+-------------------------
+
+*Rule.* Rows that the vertical scaler needs beyond the last are taken as the last row, a word that
+is not in the buffer when read is black, and a field start ends the field before it (interface
+specification, Video input, Overrun and underrun, Where requests meet).
+
+*Cause.* When the timeout ends a field whose last row still waits for its last pixel, the row's last
+words never reach the line store, and the flush read the full width, so the last three words of
+the flushed line came from the row that the store held four rows before. A later end of that row
+then passed ``vscale`` in its FIELD_DONE state and reached ``elastic``, which took it as the end of
+the line being written and marked that line done.
+
+*Change.* ``vscale`` takes the open row's stored whole words as the flush width and makes no flush
+for a row with none, and clears ``row_out`` when the flush starts, so the row's late end reaches no
+line. ``elastic`` reads a word only below the slot's written word count, so a line that ended short
+shows black beyond its last word. The done flags ``slot_done`` and ``pend_last`` go. Five
+registers fewer.
+
+*Test.* open_row_flush and open_row_cut (a field of the other F 250 us after the last row, longer
+than the timeout).
+
+Last whole word of a line
+-------------------------
+
+*Rule.* A found line shows its own words (interface specification, Overrun and underrun).
+
+*Cause.* ``elastic`` holds one packed word. When a read takes the slot's SRAM in the cycle in which
+a line's last whole word would be written, the word waits, and the short last word of a line of 3k
++ 1 pixels, ready one cycle later, overwrote it.
+
+*Change.* A short last word that meets a waiting word stays in the packing registers, with
+``last_held`` set, and is packed once the waiting word has gone. The assertion on the pending
+word now states when a word may be held. One register.
+
+*Test.* last_whole_word, with 640, 718 and 298-pixel lines and a vin_clk of 74.25 MHz that drifts
+against core_clk.
+
+Requests across a stopped vin_clk
+---------------------------------
+
+*Rule.* No request raised before or during an input loss is sent later, and field requests go on
+with every output field while vin_clk runs (interface specification, Input loss and regain).
+
+*Cause.* ``elastic_request`` launched and queued field requests whatever the input state, so a
+request that the stopped clock held in the crossing went out when vin_clk returned, at any line.
+The request toggle and the loss flag crossed in one synchronizer, so a toggle already inside it
+reached the port's state machine at the first edges after the restart, ahead of the loss flag.
+
+*Change.* No request is queued or launched while vin_clk is missing (``clock_missing`` of the loss
+detector, now a port of ``vin_port``). ``clock_stopped`` is set while vin_clk is missing and
+cleared at the next launch, and crosses beside the toggle. The port reads the loss and stop flags
+one vin_clk edge after it takes a toggle, since a toggle and a flag that change in the same core_clk
+cycle can cross one edge apart, and acknowledges without a pulse when either is set. Each pulse
+starts one vin_clk cycle later than in release 1.4. Three registers.
+
+*Open.* A toggle that reaches the port within the last two vin_clk edges before vin_clk stops is
+checked at the first edges after the restart, before the flags set during the stop have crossed,
+and its pulse goes out. No synchronous crossing closes that window; an asynchronous clear of the port from the
+core's stop flag would. drop_at_stop shows it and stands in the list of misses.
+
+*Test.* request_while_stopped and drop_at_stop.
+
+Reference renumbering
+---------------------
+
+*Rule.* From the alignment on, output line N's 0H falls on the reference's line N edge (interface
+specification, Lock and alignment).
+
+*Cause.* ``vout_timing`` aligned once per lock, so a change of the reference's line numbering with
+every line edge in place left the raster misaligned until pll_enable was cleared.
+
+*Change.* A reference field start whose line number differs from the raster's realigns it when the
+reference field start before it differed too. ``aligned`` now means that the last field start
+agreed, and is no longer cleared at unlock. The first field start after a core reset aligns at
+once, and one corrupt field start does not move the picture. No register.
+
+*Test.* reference_renumbered moves the numbering by 30 lines.
+
+Small faults
+------------
+
+* The clock divider's counters reset to 4 and 9, so the first clk27 and spi_clk phases after a core
+  reset are whole (clock_phases_reset).
+* ``vout_format``'s next word resets to black C (200), so words 0 to 1439 after a core reset are
+  black (first_words_reset).
+* Underruns count with ``field_kept`` in place of ``field_open``, so a field cut by a field start with
+  no request outstanding counts its missing lines (cut_underrun).
+* A BIST start clears bist_done (bist_done_cleared).
