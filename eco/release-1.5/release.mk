@@ -39,10 +39,12 @@ r15-layout: r15-rtl
 	$(R15_MAKE) all
 
 # The ECO stage repairs setup against sign-off's own extraction of the routed layout, and its database, netlist,
-# parasitics and GDS take the place of the final layout.
+# parasitics and GDS take the place of the final layout. The mark file keeps the checks and views that read the
+# final layout from running the flow again.
 r15-final: $(R15_BUILD)/final.done
 
-$(R15_BUILD)/final.done: r15-layout
+$(R15_BUILD)/final.done: $(R15_BUILD)/design.json
+	$(R15_MAKE) all
 	signoff run $(RELEASE_CONFIG) -D build=$(BUILD) --only parasitics -j $(THREADS) --out $(dir $(R15_SIGNOFF_PARASITICS))
 	$(R15_MAKE) eco ECO_SPEF_DIR=$(R15_SIGNOFF_PARASITICS)
 	for view in odb def v sdc spef gds; do cp $(R15_BUILD)/flow/eco/6_final.$$view $(R15_FINAL).$$view; done
