@@ -1779,7 +1779,9 @@ under way to close, or a field left open by the stop would flush into SRAMs that
 register.
 
 *Test.* idle_gap_pacing sends SD 525 at 1:1 with every eighth row late in its slot and passes for
-any timeout from 17,100 cycles up.
+any timeout from 17,100 cycles up. The top-level run fields resumes a field left open with a row
+17,984 cycles after the last entry, which is taken, and one 18,016 cycles after, which must end the
+field with one line overrun.
 
 Open row at a field's end
 -------------------------
