@@ -572,6 +572,8 @@ In operation test_mode and scan_en are tied low.
   Release 1.3 stitches its two new flops into the nearest core_clk chain, so 5,524 in all, and
   release 1.4 its three used spare flops into the chains of their neighbours (two core_clk, one
   vin_clk), so 5,527 (run record "Release 1.4"). The 55 free spare flops are in no chain.
+  Release 1.5's new layout stitches its chains again by location: chains 0 to 6 hold 610 flops,
+  chain 7 holds 607, chain 8 holds 552 and chain 9 holds 100, so 5,529 (run record "Release 1.5").
   The project's scan shift check on its final netlist shifted through all ten chains. Its scan
   capture check loads 17 patterns, one from an LFSR and 16 that a solver derives from the clock
   gates' enable logic so that each of the 468 gates opens in at least one pattern, and gives each
@@ -777,10 +779,6 @@ Open items
 * core_rst_n still asserts asynchronously into the ring node's response register, so a core reset
   on the ring_clk edge that loads a reply can corrupt the response in flight. Release 1.4 fixes
   the vin_clk side's dropped-word count only.
-* The input read side's crossed reset reaches INPUT_DROPPED through the FIFO pointers' clear pins
-  in a path that misses setup at the slow corner by about 0.3 ns (the project's own check; the run
-  record gives the figure). At a slow die, hot, INPUT_DROPPED can take an unsettled value at the
-  core_clk edge after the read side enters an input reset.
 * A field whose picture lines meet a kept field start at the reader's first fetch of its own
   picture line 0 (two field requests for one output field after an fs_lead change, with a scaling
   write between them) is not decided by the interface specification.

@@ -200,6 +200,28 @@ extraction. The records of the runs that decided something stand beside this tab
      - changed nets only (101 rerouted)
      - 0
      - 676,619 um2 (38,583 cells, 1,160 spares, 28 of them used)
+   * - release 1.5 ECO attempt
+     - functional ECO on release 1.4's final layout with release 1.3's scripts: patch of 978 cells
+       added and 870 removed, detailed route not closed
+     - commit f096662's RTL patches
+     - not timed
+     - --
+     - --
+     - incremental, 6 edges
+     - 7,092 router markers (6,208 on VDD and VSS)
+     - --
+   * - release 1.5
+     - new layout of the thrice-patched copy with release 1.2's flow and its ECO stage (no cell
+       changed); the release configuration's whole run passed every check but mutants, which ran
+       with the bench before the test patch 91-timeout-edge; a coverage and mutants run with it
+       passed (86.7 % and 75.0 %)
+     - commit 67c9e80 and the test patch 91-timeout-edge
+     - +0.480
+     - 0
+     - +0.050
+     - 0
+     - 0 (router and sign-off)
+     - 36,633 cells; 1,553,634 um2 with the SRAMs (59 %)
 
 (1) The kit's density rules fail without Activ and GatPoly fill, and a row of faults lies along
 y = 2125 um. The record of the first whole sign-off run gives the details.

@@ -30,7 +30,7 @@ reason = "the toggle only marks vin_clk edges for the loss detector; a release i
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_elastic.u_request.clock_stopped"]
-reason = "a level set while vin_clk is missing and cleared only at the next launch, through two flops; the port reads it two vin_clk edges after it takes a toggle, so a toggle and the level that changes with it are never read apart"
+reason = "a level set while vin_clk is missing and cleared only at the next launch, through two flops; the port reads it one vin_clk edge after it takes a toggle, so a toggle and a level that change in the same core_clk cycle are never read apart"
 
 # drop_at_stop fails on this release and stands in the copy's list of misses, from which the own extra bench runs it.
 [[extra_bench]]
