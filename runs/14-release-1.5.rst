@@ -57,7 +57,16 @@ gave::
       PASS  gatesim      24 of 24 items passed, 2454 s
 
 with setup +0.480 ns at the slow corner in func and bist, hold +0.050 ns at the fast corner in func
-and bist and +0.060 ns in shift and capture.
+and bist and +0.060 ns in shift and capture. It ended::
+
+      FAIL  mutants      1 of 2 items passed, 5503 s
+      FAIL  record       16 of 19 items passed, 0 s
+              fail cell_area_um2: 6.5672e+05, recorded as 6.7622e+05 (within 1.35e+04)
+              fail excepted_endpoints: 1684, recorded as 1676 (within 0.02)
+              fail setup_slack_ns: 0.47978, recorded as 0.26377 (within 0.148)
+      SIGNOFF FAIL castine (not signed off): 28 passed; failed: mutants, record
+
+The recorded figures are release 1.4's, and no run with ``--record`` was made on the new layout.
 
 Mutants
 -------
@@ -126,7 +135,8 @@ From the thrice-patched copy on the layout handed on, with sign-off's parasitics
       setup at 1540072.936 ns on castine_tb.dut.u_core.u_vin_port.wake_toggle$_DFFE_PN0P_ (sg13g2_sdfrbpq_1), short by 73 ps
       FAIL reset_vin slow_1p08V_125C (406 s, ...)
 
-  wake_toggle is the input port's wake-up toggle in vin_clk; the cause was not traced. DELAY_FAST
+  wake_toggle is the input port's wake-up toggle in vin_clk; the cause was not traced. At the fast corner reset_vin fails the same way on
+  ``u_core.u_vin_port.u_word_gate.en_q``, short by 32 ps; reset_ring passes at both corners.
 
 Review
 ------

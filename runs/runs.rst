@@ -212,8 +212,8 @@ extraction. The records of the runs that decided something stand beside this tab
      - --
    * - release 1.5
      - new layout of the thrice-patched copy with release 1.2's flow and its ECO stage (no cell
-       changed); the release configuration's whole run passed every check but mutants, which ran
-       with the bench before the test patch 91-timeout-edge; a coverage and mutants run with it
+       changed); the release configuration's whole run (SIGNOFF FAIL) passed 28 checks and failed mutants, which ran
+       with the bench before the test patch 91-timeout-edge, and record; a coverage and mutants run with it
        passed (86.7 % and 75.0 %)
      - commit 67c9e80 and the test patch 91-timeout-edge
      - +0.480

@@ -23,13 +23,14 @@ own make targets, outside `make signoff` and CI, and were last run as releases a
 
 The figures below come from stage runs in a working build of this commit's files (run record
 "Release 1.5"), not from one `make signoff` of a clean checkout. The release configuration's whole
-run passed every check but mutants, which it ran with the bench before the last test patch (83.3 %);
+run ended SIGNOFF FAIL: it passed 28 checks and failed mutants, which it ran with the bench before the
+last test patch (83.3 %), and record, whose recorded figures are release 1.4's (in signoff/pending);
 with that patch a run of coverage and mutants by the own bench alone gives 86.7 % and 75.0 %. The
 own checks passed but four, which stand in signoff/pending: the crossed-reset timing check (every
 timed path now meets, +0.028 ns, but it finds a scan-out path that func leaves untimed), the scan
 capture check (an enable cone reaches a reset synchronizer outside the chains), the reset sweep
-reset_vin with the layout's delays at the slow corner (two 73 ps setup violations on the input port's
-wake-up toggle, not traced) and the extra bench's run drop_at_stop (a request that reaches the
+reset_vin with the layout's delays (two setup violations at each corner in the input port, 73 and
+32 ps, not traced) and the extra bench's run drop_at_stop (a request that reaches the
 frame-store port in the last two vin_clk edges before a stop still goes out after it).
 
 ## Targets and results
@@ -108,8 +109,9 @@ Open:
   survivors 91, 101, 103, 105 and 107 (the elastic pending-word cancel, whose port change the
   specification does not decide), as numbered in release 1.5's draw.
 - vin_reset_shown accepts a repeated line's words as the line above's or black.
-- The reset sweep reset_vin with the layout's delays fails at the slow corner on two setup
-  violations of 73 ps at the input port's wake-up toggle; the cause was not traced. The gate
+- The reset sweep reset_vin with the layout's delays fails at both corners on two setup violations
+  each in the input port (73 ps at wake_toggle slow, 32 ps at the word gate's enable fast); the cause
+  was not traced. Sign-off's record check fails until a whole run records release 1.5's figures. The gate
   simulation with delays checks no SRAM setup or hold, has no OCV, and runs vin_clk at 14.8 ns.
 - The kit's extra DRC rules were not run on the new layout. The own bench's runs took 67 s, over
   sign-off's 40 s guide, and CI is over its 20-minute aim.
