@@ -266,8 +266,9 @@ only, and RC read with any write clearing it.
      - [15:0] input words that the chip did not take: every valid word presented while the input
        port was held in reset by core_rst_n (timing codes too, since nothing is decoded then), and
        the active words (pixels, not timing codes) that reach the core while the
-       stream is closed (CONTROL.run = 0 as written, BIST pending or running, input lost, or before
-       the first field start after a reset), including the rest of a line cut by a reset. Fields
+       stream is closed (CONTROL.run = 0 as written, from the first line end after the write, and
+       until the next field start with run = 1; BIST pending or running; input lost; or before the
+       first field start after a reset), including the rest of a line cut by a reset. Fields
        discarded by the elastic buffer for their parity are not counted here
    * - 0x14
      - LINE_OVERRUN
@@ -1041,7 +1042,8 @@ Each reset alone, asserted in mid-traffic:
        under Input loss and regain. The field under way is cut: the line being written is abandoned
        and its slot in the elastic buffer released, no later line of that field is written or
        flushed, and the picture lines left are missing (underruns) to the end of the output field. A
-       field request due meanwhile is lost, which leads to a repeat for that output field.
+       field request due meanwhile is lost, which leads to a repeat for that output field. During a
+       core reset it also discards the words that the core reset has held so far.
        Registers, ring and raster are unaffected.
      - Words presented before the write side opens (second or third vin_clk edge) are counted in
        INPUT_DROPPED, to within 2 words. Decoding restarts at the next field start, and the active
