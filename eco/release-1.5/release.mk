@@ -45,7 +45,7 @@ r15-final: $(R15_BUILD)/final.done
 
 $(R15_BUILD)/final.done: $(R15_BUILD)/design.json
 	$(R15_MAKE) all
-	signoff run $(RELEASE_CONFIG) -D build=$(BUILD) --only parasitics -j $(THREADS) --out $(dir $(R15_SIGNOFF_PARASITICS))
+	signoff run signoff/castine-r15.toml -D build=$(BUILD) --only parasitics -j $(THREADS) --out $(dir $(R15_SIGNOFF_PARASITICS))
 	$(R15_MAKE) eco ECO_SPEF_DIR=$(R15_SIGNOFF_PARASITICS)
 	for view in odb def v sdc spef gds; do cp $(R15_BUILD)/flow/eco/6_final.$$view $(R15_FINAL).$$view; done
 	touch $@
