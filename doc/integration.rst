@@ -32,9 +32,13 @@ and the spare cells left under Spare cells. Its status and figures are those of 
 "Release 1.4".
 
 Release 1.5 mends faults seen at release 1.4's ports and is a new layout of the patched RTL with
-release 1.2's flow (Castine-VSC design plan, Release 1.5). It carries no spare cells. Its changes at
-the ports are under Changes in release 1.5, and its status and figures are those of the run record
-"Release 1.5". The open items are listed at the end.
+release 1.2's flow (Castine-VSC design plan, Release 1.5). Its changes at the ports are under
+Changes in release 1.5, and its status and figures are those of the run record "Release 1.5".
+
+Release 1.6 mends the one fault of release 1.5 that the ports still showed and is a new layout of
+release 1.5's RTL with that change, with the same flow (Castine-VSC design plan, Release 1.6). It
+carries no spare cells. Its change at the ports is under Changes in release 1.6, and its status and
+figures are those of the run record "Release 1.6". The open items are listed at the end.
 
 Die and supplies
 ================
@@ -574,6 +578,8 @@ In operation test_mode and scan_en are tied low.
   vin_clk), so 5,527 (run record "Release 1.4"). The 55 free spare flops are in no chain.
   Release 1.5's new layout stitches its chains again by location: chains 0 to 6 hold 610 flops,
   chain 7 holds 607, chain 8 holds 552 and chain 9 holds 100, so 5,529 (run record "Release 1.5").
+  Release 1.6's takes the stop flag's two synchronizer flops out of chain 8 (550), so 5,527 (run
+  record "Release 1.6").
   The project's scan shift check on its final netlist shifted through all ten chains. Its scan
   capture check loads 17 patterns, one from an LFSR and 16 that a solver derives from the clock
   gates' enable logic so that each of the 468 gates opens in at least one pattern, and gives each
@@ -634,7 +640,7 @@ folder. They are built, never committed.
      - the constraints of each mode as one file, with the shared clock, port and crossing files
        written in where the mode sources them
 
-* The views come from release 1.5's layout, which ``make views`` builds first.
+* The views come from release 1.6's layout, which ``make views`` builds first.
 * The SDC views set no propagated clocks. A timing run on the views propagates them, as the
   project's read-back does (``make check-views``), which reads every view back with the placer and
   the timer, each mode and corner in a session of its own.
@@ -707,10 +713,19 @@ What a legal use shows at the ports is unchanged, apart from these:
 * ELASTIC_UNDERRUN counts the missing lines of a field cut by a field start with no request
   outstanding, and a BIST start clears STATUS.bist_done.
 
+Changes in release 1.6
+======================
+
+What a legal use shows at the ports is unchanged, apart from this:
+
+* A field, drop or repeat request that has not reached the pins when vin_clk stops is not sent
+  after vin_clk returns, wherever it stood in the crossing. Release 1.5 sent one that the
+  frame-store port had taken, or was about to take, at the first vin_clk edges after the restart.
+
 Spare cells
 ===========
 
-Release 1.5's layout carries no spare cells. What follows holds for releases 1.3 and 1.4.
+The layouts of releases 1.5 and 1.6 carry no spare cells. What follows holds for releases 1.3 and 1.4.
 
 Release 1.3 carries 1,160 spare cells for later metal-only changes, in 58 clusters on a 150 um grid
 over the standard-cell area, clear of the SRAM column and its channels, the keep-out and the pads.
@@ -773,9 +788,6 @@ the rerouted nets.
 Open items
 ==========
 
-* A drop or repeat request that reaches the frame-store port within the last two vin_clk edges
-  before vin_clk stops still goes out at the first edges after vin_clk returns, so the frame store
-  can skip or repeat one more field after such a loss.
 * core_rst_n still asserts asynchronously into the ring node's response register, so a core reset
   on the ring_clk edge that loads a reply can corrupt the response in flight. Release 1.4 fixes
   the vin_clk side's dropped-word count only.

@@ -1839,10 +1839,7 @@ one vin_clk edge after it takes a toggle, since a toggle and a flag that change 
 cycle can cross one edge apart, and acknowledges without a pulse when either is set. Each pulse
 starts one vin_clk cycle later than in release 1.4. Three registers.
 
-*Open.* A toggle that reaches the port within the last two vin_clk edges before vin_clk stops is
-checked at the first edges after the restart, before the flags set during the stop have crossed,
-and its pulse goes out. No synchronous crossing closes that window; an asynchronous clear of the port from the
-core's stop flag would. drop_at_stop shows it and stands in the list of misses.
+Release 1.6 closes the window that this change left (Release 1.6).
 
 *Test.* request_while_stopped and drop_at_stop.
 
@@ -1872,3 +1869,33 @@ Small faults
 * Underruns count with ``field_kept`` in place of ``field_open``, so a field cut by a field start with
   no request outstanding counts its missing lines (cut_underrun).
 * A BIST start clears bist_done (bist_done_cleared).
+
+Release 1.6
+===========
+
+Release 1.6 mends the one fault of release 1.5 that the ports still showed. Its RTL and test changes
+are patches in eco/release-1.6/, which make applies after release 1.5's to a copy under the build
+folder, and release 1.6 is a new layout of that copy with the same flow and ECO stage.
+
+Requests in flight when vin_clk stops
+-------------------------------------
+
+*Rule.* A request not yet on the pins when vin_clk goes missing is cleared, a pulse already on the
+pins completes, and no request raised before or during the loss is sent later (interface
+specification, Input loss and regain).
+
+*Cause.* ``clock_stopped`` crossed in the request toggle's synchronizer. The port decides on a toggle
+at the edge after it takes it, so a toggle inside the synchronizer, or one the port had taken,
+when vin_clk stopped was decided at the first edges after the restart, before the stop flag had
+crossed, and went out.
+
+*Change.* ``clock_stopped``, ANDed with both reset pins, clears a two-flop synchronizer in
+``elastic_fs_port`` (``u_rst_stop``) at once, while vin_clk is still stopped, and is released through
+both flops on vin_clk. The port reads its output where it read the crossed flag, so any request it
+decides on after a stop of 1 us or more is acknowledged without a pulse. ``clock_stopped`` falls only
+at the next launch, and the port decides on that launch's toggle at the fourth vin_clk edge after it
+at the earliest; the release, bounded like the toggle to one core_clk period, has passed both flops
+by the third. The request path's timing is unchanged. Two flops added, one synchronizer stage removed.
+
+*Test.* field_at_stop (vin_clk stopped on a field request line from one rise after the pins' rise
+to four before it, for 3 us and 20 us) and drop_at_stop.

@@ -222,6 +222,16 @@ extraction. The records of the runs that decided something stand beside this tab
      - 0
      - 0 (router and sign-off)
      - 36,633 cells; 1,553,634 um2 with the SRAMs (59 %)
+   * - release 1.6
+     - new layout of release 1.5's copy with patch 10-stop-clear, release 1.2's flow and its ECO stage
+       (no cell changed); the whole run with --record failed only record, on a stale pending row
+     - commit 3a2d190
+     - +0.497
+     - 0
+     - +0.016 (shift and capture), +0.063 (func)
+     - 0
+     - 0 (router and sign-off)
+     - 37,061 cells; 657,611 um2 of standard cells (59 %)
 
 (1) The kit's density rules fail without Activ and GatPoly fill, and a row of faults lies along
 y = 2125 um. The record of the first whole sign-off run gives the details.
