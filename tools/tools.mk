@@ -74,16 +74,22 @@ $(BUILD)/flow/6_final.def: $(FLOW_RESULTS)/6_final.odb flow/write_def.tcl
 # One session for each corner: with several corners loaded, the fast view took the slow clock-to-output.
 # The views are written from the final constraints without the board's driving cells, which name the slow
 # library and would be counted into every arc.
-# They come from the layout handed on, the functional ECO's.
-$(FLOW_RESULTS)/6_views.odb: $(HANDOFF).odb $(HANDOFF).spef $(HANDOFF).sdc
-	cp $(HANDOFF).spef $(FLOW_RESULTS)/6_views.spef
-	grep -v '^set_driving_cell' $(HANDOFF).sdc > $(FLOW_RESULTS)/6_views.sdc
+# They come from the layout handed on, in a flow folder of their own under the build folder, so that they
+# need no other layout's results and leave them as they are.
+VIEW_FLOW_RESULTS = $(BUILD)/views-flow/results/ihp-sg13g2/castine/base
+VIEW_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(abspath $(BUILD))/views-flow SYNTH_NETLIST=$(SYNTH_NETLIST) OUTLINE=$(OUTLINE) NUM_CORES=$(THREADS)
+
+$(VIEW_FLOW_RESULTS)/6_views.odb: $(HANDOFF).odb $(HANDOFF).spef $(HANDOFF).sdc
+	mkdir -p $(VIEW_FLOW_RESULTS)
+	cp $(HANDOFF).spef $(VIEW_FLOW_RESULTS)/6_views.spef
+	grep -v '^set_driving_cell' $(HANDOFF).sdc > $(VIEW_FLOW_RESULTS)/6_views.sdc
 	cp $< $@
 
-$(FLOW_RESULTS)/castine_chip_%.lib: $(FLOW_RESULTS)/6_views.odb
-	$(FLOW) do-generate_abstract CORNERS=$* ABSTRACT_SOURCE=6_views
+$(VIEW_FLOW_RESULTS)/castine_chip_%.lib: $(VIEW_FLOW_RESULTS)/6_views.odb
+	$(VIEW_FLOW) do-generate_abstract CORNERS=$* ABSTRACT_SOURCE=6_views
 
-$(FLOW_RESULTS)/castine_chip.lef: $(FLOW_RESULTS)/castine_chip_slow.lib ;
+$(VIEW_FLOW_RESULTS)/castine_chip.lef: $(VIEW_FLOW_RESULTS)/castine_chip_slow.lib ;
 
 # Each stage's database is also written as DEF, which other programs read.
 $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
