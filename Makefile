@@ -85,7 +85,7 @@ views: $(R16_BUILD)/final.done $(addprefix $(VIEWS)/castine_chip,.lef _slow.lib 
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/castine_chip_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/castine_chip_$(mode).sdc)
 
-$(VIEWS)/castine_chip%: $(FLOW_RESULTS)/castine_chip%
+$(VIEWS)/castine_chip%: $(VIEW_FLOW_RESULTS)/castine_chip%
 	mkdir -p $(VIEWS)
 	cp $< $@
 
@@ -107,7 +107,7 @@ $(VIEWS)/castine_chip_%.spef: $(VIEW_PARASITICS)/%.spef
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-.PRECIOUS: $(VIEW_PARASITICS)/%.spef $(FLOW_RESULTS)/castine_chip_%.lib
+.PRECIOUS: $(VIEW_PARASITICS)/%.spef $(VIEW_FLOW_RESULTS)/castine_chip_%.lib
 
 $(VIEWS)/castine_chip_%.sdc: constraints/castine_%.sdc $(wildcard constraints/*.sdc) scripts/flatten_sdc.py
 	mkdir -p $(VIEWS)
