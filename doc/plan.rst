@@ -1898,4 +1898,14 @@ at the earliest; the release, bounded like the toggle to one core_clk period, ha
 by the third. The request path's timing is unchanged. Two flops added, one synchronizer stage removed.
 
 *Test.* field_at_stop (vin_clk stopped on a field request line from one rise after the pins' rise
-to four before it, for 3 us and 20 us) and drop_at_stop.
+to four before it, for 3 us and 20 us) and drop_at_stop in the extra bench. In the own bench, the
+fields run ends with a field request in flight: vin_clk stops two rises before the one that would
+raise the pins, for 3 us, and both pins must stay low for 20 us after the restart (test patch
+91-request-stop-test). It fails on release 1.5 and with the port's repeat pin inverted where a
+request is dropped.
+
+*Timing of a field request.* The port decides at the same vin_clk edge as in release 1.5. In a
+scratch copy of the own bench with vin_clk at 10 MHz (a clock option and a print that did not land),
+a field request with a repeat ahead of it reached the pins 786 ns and 838 ns after the EAV at
+vout_data, on release 1.5 and on release 1.6 alike, within the 1 us of the interface
+specification, Requests.

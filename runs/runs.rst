@@ -232,6 +232,17 @@ extraction. The records of the runs that decided something stand beside this tab
      - 0
      - 0 (router and sign-off)
      - 37,061 cells; 657,611 um2 of standard cells (59 %)
+   * - release 1.6, make signoff
+     - make signoff of a clean checkout: the same final DEF as the working build's; the release
+       configuration's whole run at the release bar ended SIGNOFF PASS (30 checks); the own checks
+       failed on crossed-reset timing and scan capture
+     - commit cfd33e4
+     - +0.497
+     - 0
+     - +0.016 (shift and capture), +0.063 (func)
+     - 0
+     - 0 (router and sign-off)
+     - 36,976 placed cells; 657,611 um2 of standard cells (59 %)
 
 (1) The kit's density rules fail without Activ and GatPoly fill, and a row of faults lies along
 y = 2125 um. The record of the first whole sign-off run gives the details.

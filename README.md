@@ -11,8 +11,10 @@ Castine-VSC integration notes, all in doc/.
 
 ![Release 1.6, a new layout of the patched RTL](runs/castine_r16.png)
 
-**Release 1.6 is the commit that lands with this README; its layout and figures come from commit
-3a2d190's files. Status: not signed off.** Release 1.6 mends the fault that release 1.5 left: a
+**Release 1.6 is the commit that lands with this README; its layout and figures come from one
+`make signoff` of a clean checkout of commit cfd33e4 (run record "Release 1.6, make signoff of a
+clean checkout"). Status: SIGNOFF PASS at the release bar; two of the project's own checks fail and
+stay open in signoff/pending.** Release 1.6 mends the fault that release 1.5 left: a
 frame-store request in the vin_clk crossing when vin_clk stops no longer goes out after the restart
 (design plan, Release 1.6). rtl/ is release 1.2's and stays locked, as do release 1.3's patches in
 eco/. Release 1.4's patches in eco/metal/, release 1.5's in eco/release-1.5/ and release 1.6's in
@@ -21,14 +23,12 @@ release 1.2's flow and its ECO stage on sign-off's own parasitics. The scripts o
 1.5 stay in the tree with their own make targets, outside `make signoff` and CI; they were last run
 as releases at commits 1b0c2c4 (release 1.3), 0a1577e (release 1.4) and 67c9e80 (release 1.5).
 
-The figures below come from stage runs in a working build (run record "Release 1.6"), not from one
-`make signoff` of a clean checkout, and no `--release` run was made. The release configuration's
-whole run with `--record` passed 29 checks and failed record only on a stale pending row, now
-removed; its figures are in runs/signoff.csv. Two things stand between this release and sign-off:
-at the release bar the own bench alone catches 83.3 % of the mutants (bar 85 %), since the new
-mutant 20 (fs_repeat inverted at a discarded request) is caught only by the extra bench; and two own
-checks fail, in signoff/pending: the crossed-reset timing check (-1.369 ns on the new layout) and
-the scan capture check (as in release 1.5).
+The release configuration's whole run at the release bar (`--release`) in that `make signoff`
+ended SIGNOFF PASS with 30 checks passed, lock among them. The own checks that follow it in
+`make signoff` passed but for two, in signoff/pending: the crossed-reset timing check (-1.369 ns on
+the new layout) and the scan capture check (as in release 1.5), so `make signoff` ends with a
+failure. The figures in runs/signoff.csv come from the working build's whole run with `--record`
+(run record "Release 1.6"), on the same layout.
 
 ## Targets and results
 
@@ -53,8 +53,8 @@ the scan capture check (as in release 1.5).
 | checks before reset | no assertion judges a random start state | 0 of 5 seeds fail | 0 of 5 | own check | met |
 | DRC | kit deck, no waiver | 0 markers (3 of 3 items; the kit's extra rules not run) | 0 markers | sign-off | met |
 | LVS | clean | 23 of 23 items pass | 23 of 23 | sign-off | met |
-| coverage | 90 % of lines and branches | 97.0 % lines, 94.9 % branches by the own bench alone | same | sign-off | met |
-| mutants | 85 % of all, 70 % in control logic | 86.7 % and 80.0 % with the extra bench; 83.3 % and 75.0 % by the own bench alone, which binds at a release | 86.7 % and 75.0 % by the own bench alone | sign-off | not met at the release bar |
+| coverage | 90 % of lines and branches | 97.2 % lines, 95.1 % branches by the own bench alone | 97.0 % and 94.9 % | sign-off | met |
+| mutants | 85 % of all, 70 % in control logic | 86.7 % (26 of 30) and 75.0 % (15 of 20) by the own bench alone, which binds at a release | 86.7 % and 75.0 % by the own bench alone | sign-off | met |
 
 ## What is closed and what is open
 
@@ -63,10 +63,13 @@ Release 1.2's RTL is locked with the specification's limits and stays as it is, 
 release 1.6's in eco/release-1.6/ are applied after them, each with its reason in the plan and in its
 commit.
 
-Closed in release 1.6 (design plan, Release 1.6; run record "Release 1.6"): no field, drop or repeat
-request taken before vin_clk stops goes out after the restart (field_at_stop, which fails on release
-1.5, and drop_at_stop, no longer a listed miss). The reset sweep reset_vin with the layout's delays
-passes at both corners on the new layout.
+Closed in release 1.6 (design plan, Release 1.6; run records "Release 1.6" and "Release 1.6, make
+signoff of a clean checkout"): no field, drop or repeat request taken before vin_clk stops goes out
+after the restart (the extra bench's field_at_stop, which fails on release 1.5, and drop_at_stop, no
+longer a listed miss; the own bench's fields run, which ends with a field request in flight at a
+stop and fails on release 1.5). With a repeat ahead of it, a field request still reaches the pins
+within 1 us at a 10 MHz vin_clk (786 ns and 838 ns in a scratch run). The reset sweep reset_vin with
+the layout's delays passes at both corners on the new layout.
 
 Closed in release 1.5 (design plan, Release 1.5; run record "Release 1.5"), each with an extra-bench
 run that fails on release 1.4 and passes now:
@@ -92,17 +95,14 @@ run that fails on release 1.4 and passes now:
 
 Open:
 
-- Mutants at the release bar: the own bench alone catches 83.3 % (bar 85 %). Mutant 20 inverts
-  fs_repeat when the port drops a request, and only the extra bench catches it. A bench run that
-  catches it was written but not landed, since sign-off's design check allows twelve runs and this
-  would be the thirteenth; folding it into an existing run is open.
 - The crossed-reset timing check fails on the new layout: -1.369 ns at the slow corner from the
   input read side's reset through the FIFO read pointer's clear pins to INPUT_DROPPED, with 12
   buffers between the reset flop and the clear pin. Neither the flow nor sign-off times paths
   through clear pins, so each layout lands where its reset tree falls (release 1.5: +0.028 ns).
 - The scan capture check reads no figure: the new synthesis gives the FIFO overflow counter's
   inferred gates an enable cone that reaches a reset synchronizer outside the chains.
-- No `make signoff` of a clean checkout, no `--release` run and no CI run were made for release 1.6.
+- CI was not run on this commit before it landed; on release 1.6's first commit, f308843, it passed
+  in 7,324 s.
 - The reference model's field-lead check and the SD cases it passed still use the earlier rule and
   FS_LEAD 3, where the interface specification now gives FS_LEAD 4 for SD 525 at 1:1.
 - The new layout carries no spare cells; release 1.3's bank came from that release's ECO script.
@@ -110,13 +110,13 @@ Open:
   register.
 - Mutant survivors 19 (the merge's stale-luma drop, unreachable), 21, 23 and 28, and control
   survivors 91, 101, 105 and 107 (the elastic pending-word cancel, whose port change the
-  specification does not decide), as numbered in release 1.6's draw.
+  specification does not decide), as numbered in release 1.6's draw. Control mutant 103
+  (pend_valid stuck at 1) is caught by the extra bench only, so the own bench alone leaves it too.
 - vin_reset_shown accepts a repeated line's words as the line above's or black.
 - Release 1.5's two setup violations in the reset sweep with delays were not traced; they do not
   occur on release 1.6's layout. The gate simulation with delays checks no SRAM setup or hold, has no
   OCV, and runs vin_clk at 14.8 ns.
-- The kit's extra DRC rules were not run on the new layout. The own bench's runs took 54 s, over
-  sign-off's 40 s guide, and CI is over its 20-minute aim.
+- The kit's extra DRC rules were not run on the new layout. CI is over its 20-minute aim.
 - Sign-off's comparison of the synthesized netlist with the RTL rests on random simulation for the
   filters' product registers.
 
@@ -133,8 +133,8 @@ in the project's simulator (a run listed in the copy's tests/extra/misses is rep
 step only once it passes; none is listed). It then runs the copy's synthesis and flow through
 placement in build/release-1.6, the project's equivalence proofs of the synthesized and placed
 netlists against the copy's RTL (at the outputs and SRAM pins), the floorplan and scan check, and the
-early sign-off of the placed design. CI was not run on this commit before it landed; on release
-1.5's commit it took 4,281 s, and release 1.6's extra bench has two more runs.
+early sign-off of the placed design. CI was not run on this commit before it landed; on commit f308843
+it passed in 7,324 s.
 
 | command | what it builds |
 |---|---|
