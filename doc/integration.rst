@@ -38,7 +38,8 @@ Changes in release 1.5, and its status and figures are those of the run record "
 Release 1.6 mends the one fault of release 1.5 that the ports still showed and is a new layout of
 release 1.5's RTL with that change, with the same flow (Castine-VSC design plan, Release 1.6). It
 carries no spare cells. Its change at the ports is under Changes in release 1.6, and its status and
-figures are those of the run record "Release 1.6". The open items are listed at the end.
+figures are those of the run records "Release 1.6" and "Release 1.6, make signoff of a clean
+checkout". The open items are listed at the end.
 
 Die and supplies
 ================
