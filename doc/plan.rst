@@ -1904,8 +1904,10 @@ raise the pins, for 3 us, and both pins must stay low for 20 us after the restar
 91-request-stop-test). It fails on release 1.5 and with the port's repeat pin inverted where a
 request is dropped.
 
-*Timing of a field request.* The port decides at the same vin_clk edge as in release 1.5. In a
-scratch copy of the own bench with vin_clk at 10 MHz (a clock option and a print that did not land),
-a field request with a repeat ahead of it reached the pins 786 ns and 838 ns after the EAV at
-vout_data, on release 1.5 and on release 1.6 alike, within the 1 us of the interface
-specification, Requests.
+*Timing of a field request.* The port decides at the same vin_clk edge as in release 1.5. The extra
+bench's field_lead_slow (test patch 92-slow-clock-test) runs SD 525 at 1:1 with FS_LEAD 4 and
+vin_clk at 10 MHz, and leaves two of six field requests unanswered, so that a repeat goes ahead of
+the request after each. Every field request must reach the pins within 1 us of its EAV at
+vout_data (interface specification, Requests). In the simulator on the RTL, those with a repeat
+ahead came 819.3 ns and 795.6 ns after their EAV and the others 167.6 ns to 255.3 ns, alike on
+release 1.5 and release 1.6; with vin_clk at 5 MHz the run fails, at 1,669 ns and 1,846 ns.

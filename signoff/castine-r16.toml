@@ -35,4 +35,4 @@ reason = "a level set while vin_clk is missing and cleared only at the next laun
 [[extra_bench]]
 top = "castine_extra_tb"
 files = ["$build/release-1.6/src/tb/tb_vout_monitor.sv", "$build/release-1.6/src/tb/tb_spi_dac.sv", "$build/release-1.6/src/tb/tb_reference.sv", "$build/release-1.6/src/tests/extra/castine_extra_tb.sv"]
-plusargs = ["+test=loss_regain", "+test=field_edges", "+test=stream_stop_1", "+test=stream_stop_3", "+test=sparse_words", "+test=shut_sections", "+test=field_cut", "+test=vin_reset", "+test=late_field", "+test=ref_edges", "+test=late_field_match", "+test=stream_stop_row", "+test=first_row", "+test=first_row_2", "+test=first_row_12", "+test=stream_stop_next_row", "+test=line_end_28", "+test=line_end_29", "+test=line_end_30", "+test=late_after_loss", "+test=late_after_core_reset", "+test=core_reset_dropped", "+test=core_reset_reply", "+test=late_after_reset_20", "+test=vin_reset_shown", "+test=bist_late_reload", "+test=older_line_gap", "+test=older_line_parity", "+test=idle_gap_pacing", "+test=open_row_flush", "+test=open_row_cut", "+test=last_whole_word", "+test=request_while_stopped", "+test=reference_renumbered", "+test=clock_phases_reset", "+test=first_words_reset", "+test=cut_underrun", "+test=bist_done_cleared", "+test=drop_at_stop", "+test=field_at_stop"]
+plusargs = ["+test=loss_regain", "+test=field_edges", "+test=stream_stop_1", "+test=stream_stop_3", "+test=sparse_words", "+test=shut_sections", "+test=field_cut", "+test=vin_reset", "+test=late_field", "+test=ref_edges", "+test=late_field_match", "+test=stream_stop_row", "+test=first_row", "+test=first_row_2", "+test=first_row_12", "+test=stream_stop_next_row", "+test=line_end_28", "+test=line_end_29", "+test=line_end_30", "+test=late_after_loss", "+test=late_after_core_reset", "+test=core_reset_dropped", "+test=core_reset_reply", "+test=late_after_reset_20", "+test=vin_reset_shown", "+test=bist_late_reload", "+test=older_line_gap", "+test=older_line_parity", "+test=idle_gap_pacing", "+test=open_row_flush", "+test=open_row_cut", "+test=last_whole_word", "+test=request_while_stopped", "+test=reference_renumbered", "+test=clock_phases_reset", "+test=first_words_reset", "+test=cut_underrun", "+test=bist_done_cleared", "+test=drop_at_stop", "+test=field_at_stop", "+test=field_lead_slow"]
