@@ -236,7 +236,7 @@ extraction. The records of the runs that decided something stand beside this tab
      - make signoff of a clean checkout: the same final DEF as the working build's; the release
        configuration's whole run at the release bar ended SIGNOFF PASS (30 checks); the own checks
        failed on crossed-reset timing and scan capture
-     - commit cfd33e4
+     - commit 4a7e5b2
      - +0.497
      - 0
      - +0.016 (shift and capture), +0.063 (func)

@@ -12,7 +12,7 @@ Castine-VSC integration notes, all in doc/.
 ![Release 1.6, a new layout of the patched RTL](runs/castine_r16.png)
 
 **Release 1.6 is the commit that lands with this README; its layout and figures come from one
-`make signoff` of a clean checkout of commit cfd33e4 (run record "Release 1.6, make signoff of a
+`make signoff` of a clean checkout of commit 4a7e5b2 (run record "Release 1.6, make signoff of a
 clean checkout"). Status: SIGNOFF PASS at the release bar; two of the project's own checks fail and
 stay open in signoff/pending.** Release 1.6 mends the fault that release 1.5 left: a
 frame-store request in the vin_clk crossing when vin_clk stops no longer goes out after the restart
@@ -68,7 +68,7 @@ signoff of a clean checkout"): no field, drop or repeat request taken before vin
 after the restart (the extra bench's field_at_stop, which fails on release 1.5, and drop_at_stop, no
 longer a listed miss; the own bench's fields run, which ends with a field request in flight at a
 stop and fails on release 1.5). With a repeat ahead of it, a field request still reaches the pins
-within 1 us at a 10 MHz vin_clk (786 ns and 838 ns in a scratch run). The reset sweep reset_vin with
+within 1 us at a 10 MHz vin_clk (the extra bench's field_lead_slow: 819 ns and 796 ns). The reset sweep reset_vin with
 the layout's delays passes at both corners on the new layout.
 
 Closed in release 1.5 (design plan, Release 1.5; run record "Release 1.5"), each with an extra-bench
@@ -101,8 +101,6 @@ Open:
   through clear pins, so each layout lands where its reset tree falls (release 1.5: +0.028 ns).
 - The scan capture check reads no figure: the new synthesis gives the FIFO overflow counter's
   inferred gates an enable cone that reaches a reset synchronizer outside the chains.
-- CI was not run on this commit before it landed; on release 1.6's first commit, f308843, it passed
-  in 7,324 s.
 - The reference model's field-lead check and the SD cases it passed still use the earlier rule and
   FS_LEAD 3, where the interface specification now gives FS_LEAD 4 for SD 525 at 1:1.
 - The new layout carries no spare cells; release 1.3's bank came from that release's ECO script.
@@ -116,7 +114,9 @@ Open:
 - Release 1.5's two setup violations in the reset sweep with delays were not traced; they do not
   occur on release 1.6's layout. The gate simulation with delays checks no SRAM setup or hold, has no
   OCV, and runs vin_clk at 14.8 ns.
-- The kit's extra DRC rules were not run on the new layout. CI is over its 20-minute aim.
+- The kit's extra DRC rules were not run on the new layout. The own bench's runs took 51.8 s of
+  simulation in the release run, beside a CI run, and 38.9 s in a run of the commit before alone on
+  the same machine, about sign-off's 40 s guide; CI is over its 20-minute aim.
 - Sign-off's comparison of the synthesized netlist with the RTL rests on random simulation for the
   filters' product registers.
 
@@ -133,8 +133,9 @@ in the project's simulator (a run listed in the copy's tests/extra/misses is rep
 step only once it passes; none is listed). It then runs the copy's synthesis and flow through
 placement in build/release-1.6, the project's equivalence proofs of the synthesized and placed
 netlists against the copy's RTL (at the outputs and SRAM pins), the floorplan and scan check, and the
-early sign-off of the placed design. CI was not run on this commit before it landed; on commit f308843
-it passed in 7,324 s.
+early sign-off of the placed design. `.ci/run` with an empty HOME, in a clean checkout of commit
+4a7e5b2, passed in 4,578 s, with a `make signoff` beside it for most of that time (on the machine
+used before, commit f308843 took 7,324 s). The commits after 4a7e5b2 change documents only.
 
 | command | what it builds |
 |---|---|
