@@ -1028,11 +1028,11 @@ Each reset alone, asserted in mid-traffic:
        within 3 ring_clk cycles of the release may be refused, and later ones are done. The input
        write side opens at the second or third vin_clk edge after release. Valid words presented
        while it was held, with vin_rst_n high, are counted in INPUT_DROPPED when the first timing
-       code after the release arrives (to within 3 words). Words counted before the reset and not
-       yet in INPUT_DROPPED are discarded, unless the reset falls within 3 vin_clk edges of the
-       previous release. Decoding restarts at the next field start, and the active words of the
-       interrupted field that arrive before it are discarded and counted too. The picture stays
-       black until programmed.
+       code after the release arrives (to within 3 words), unless a vin_rst_n discards them first.
+       Words counted before the reset and not yet in INPUT_DROPPED are discarded, unless the reset
+       falls within 3 vin_clk edges of the previous release. Decoding restarts at the next field
+       start, and the active words of the interrupted field that arrive before it are discarded and
+       counted too. The picture stays black until programmed.
    * - vin_rst_n
      - The input capture, both sides of the FIFO and both sides of the request path are reset, and
        fs_drop and fs_repeat go low within 9 ns. Words presented, and words still in the FIFO when its
@@ -1043,7 +1043,8 @@ Each reset alone, asserted in mid-traffic:
        and its slot in the elastic buffer released, no later line of that field is written or
        flushed, and the picture lines left are missing (underruns) to the end of the output field. A
        field request due meanwhile is lost, which leads to a repeat for that output field. During a
-       core reset it also discards the words that the core reset has held so far.
+       core reset, or after its release until the first timing code, it also discards the words
+       that the core reset has held.
        Registers, ring and raster are unaffected.
      - Words presented before the write side opens (second or third vin_clk edge) are counted in
        INPUT_DROPPED, to within 2 words. Decoding restarts at the next field start, and the active
