@@ -46,6 +46,12 @@ export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/corner_rc.tcl
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/corner_rc.tcl
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/corner_rc.tcl
 
+# CROSSED RESETS
+# From release 1.7 on, every stage that places or repairs for timing also times the crossed-reset paths through
+# clear pins (flow/crossed_resets.tcl). The layouts of releases 1.2 to 1.6 were built without them, and their
+# targets leave it off.
+export CROSSED_RESET_TIMING ?= 0
+
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place.tcl

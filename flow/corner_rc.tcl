@@ -16,3 +16,8 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
     $command {*}$options -corner $corner
   }
 }
+
+# CROSSED RESETS
+if {[info exists ::env(CROSSED_RESET_TIMING)] && $::env(CROSSED_RESET_TIMING)} {
+  source [file join [file dirname [info script]] crossed_resets.tcl]
+}

@@ -10,6 +10,11 @@ set block [ord::get_db_block]
 read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
 
+# CROSSED RESETS
+if {[info exists ::env(CROSSED_RESET_TIMING)] && $::env(CROSSED_RESET_TIMING)} {
+  source [file join [file dirname [info script]] crossed_resets.tcl]
+}
+
 proc report_eco_timing { label } {
   puts "ECO timing $label"
   report_worst_slack -max -digits 3
