@@ -36,10 +36,13 @@ release 1.2's flow (Castine-VSC design plan, Release 1.5). Its changes at the po
 Changes in release 1.5, and its status and figures are those of the run record "Release 1.5".
 
 Release 1.6 mends the one fault of release 1.5 that the ports still showed and is a new layout of
-release 1.5's RTL with that change, with the same flow (Castine-VSC design plan, Release 1.6). It
-carries no spare cells. Its change at the ports is under Changes in release 1.6, and its status and
-figures are those of the run records "Release 1.6" and "Release 1.6, make signoff of a clean
-checkout". The open items are listed at the end.
+release 1.5's RTL with that change, with the same flow (Castine-VSC design plan, Release 1.6). Its
+change at the ports is under Changes in release 1.6.
+
+Release 1.7 mends a late field's overrun and is a new layout of release 1.6's RTL with that change,
+with the flow timing the crossed-reset paths (Castine-VSC design plan, Release 1.7). It carries no
+spare cells. Its change at the ports is under Changes in release 1.7, and its status and figures are
+those of the run record "Release 1.7". The open items are listed at the end.
 
 Die and supplies
 ================
@@ -580,7 +583,9 @@ In operation test_mode and scan_en are tied low.
   Release 1.5's new layout stitches its chains again by location: chains 0 to 6 hold 610 flops,
   chain 7 holds 607, chain 8 holds 552 and chain 9 holds 100, so 5,529 (run record "Release 1.5").
   Release 1.6's takes the stop flag's two synchronizer flops out of chain 8 (550), so 5,527 (run
-  record "Release 1.6").
+  record "Release 1.6"). Release 1.7's new layout stitches its eleven new flops in by location:
+  chains 0 to 7 hold 611 flops, chain 8 holds 550 and chain 9 holds 100, so 5,538 (run record
+  "Release 1.7").
   The project's scan shift check on its final netlist shifted through all ten chains. Its scan
   capture check loads 17 patterns, one from an LFSR and 16 that a solver derives from the clock
   gates' enable logic so that each of the 468 gates opens in at least one pattern, and gives each
@@ -641,7 +646,7 @@ folder. They are built, never committed.
      - the constraints of each mode as one file, with the shared clock, port and crossing files
        written in where the mode sources them
 
-* The views come from release 1.6's layout, which ``make views`` builds first.
+* The views come from release 1.7's layout, which ``make views`` builds first.
 * The SDC views set no propagated clocks. A timing run on the views propagates them, as the
   project's read-back does (``make check-views``), which reads every view back with the placer and
   the timer, each mode and corner in a session of its own.
@@ -723,10 +728,19 @@ What a legal use shows at the ports is unchanged, apart from this:
   after vin_clk returns, wherever it stood in the crossing. Release 1.5 sent one that the
   frame-store port had taken, or was about to take, at the first vin_clk edges after the restart.
 
+Changes in release 1.7
+======================
+
+What a legal use shows at the ports is unchanged. A frame store that answers a field request more
+than about 0.9 ms late, so that the field still sends rows after the next request, now gets
+underruns alone for that field. Releases 1.5 and 1.6 could overrun the elastic buffer with the
+field's rows that the reader had passed, raise fs_drop and count it in ELASTIC_OVERRUN and
+DROP_REQUESTS, which blacked out one more output field.
+
 Spare cells
 ===========
 
-The layouts of releases 1.5 and 1.6 carry no spare cells. What follows holds for releases 1.3 and 1.4.
+The layouts of releases 1.5 to 1.7 carry no spare cells. What follows holds for releases 1.3 and 1.4.
 
 Release 1.3 carries 1,160 spare cells for later metal-only changes, in 58 clusters on a 150 um grid
 over the standard-cell area, clear of the SRAM column and its channels, the keep-out and the pads.
@@ -795,6 +809,10 @@ Open items
 * A field whose picture lines meet a kept field start at the reader's first fetch of its own
   picture line 0 (two field requests for one output field after an fs_lead change, with a scaling
   write between them) is not decided by the interface specification.
+* For a late field whose first picture lines the reader has already passed, none of them is written,
+  so the interface specification's start of underrun counting (the write of the field's first
+  picture line) never comes. The chip counts that field's underruns from its start, and the
+  specification's sentence is not yet mended.
 * Every SRAM power figure, and each total and drop that includes it, is an estimate from the SRAMs'
   own Liberty.
 * The drop is static. The dynamic drop at the edges where the eleven SRAMs switch together, and the

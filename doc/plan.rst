@@ -1657,7 +1657,8 @@ Release 1.3's crossed resets enter the core_clk side at a core_clk edge (Release
 assertion across the crossings), so the cones that these reset flops clear are synchronous paths
 through clear pins: from the reset flop's clock through the reset tree, the clear pin and the
 cleared flop's clear-to-output arc, into the logic and the D pins of other core_clk registers.
-Neither the layout flow nor sign-off times them. The own check ``scripts/check_reset_timing.tcl``
+Sign-off does not time them, and the layout flow times them from release 1.7 on (Release 1.7,
+Crossed-reset paths in the flow). The own check ``scripts/check_reset_timing.tcl``
 times them in every mode at the slow and fast corners on sign-off's parasitics, with the
 specification's uncertainty and 5 % OCV, and fails on a miss, an unannotated net or an
 unconstrained clear path. On release 1.3 it fails in func and bist at the slow corner: the input
@@ -1673,8 +1674,8 @@ BUF_2 below the last strong buffer, and the path from the FIFO's empty term thro
 of the dropped-word count. A spare buffer for the Gray clears, fed one stage higher, loaded the
 trunk's long run and gained nothing (-0.570 ns). Closing it needs an all-layer change: a reset
 tree for the input read side rebuilt without the repair's chain, or a pipeline stage in the
-dropped-word count. The miss stands in signoff/pending. The script walks the tree from the reset register by query
-and stops where it finds another structure.
+dropped-word count. Release 1.4 was handed on with that miss. The script walks the tree from the
+reset register by query and stops where it finds another structure.
 
 Surviving mutants 20 and 108
 ----------------------------
@@ -1911,3 +1912,72 @@ the request after each. Every field request must reach the pins within 1 us of i
 vout_data (interface specification, Requests). In the simulator on the RTL, those with a repeat
 ahead came 819.3 ns and 795.6 ns after their EAV and the others 167.6 ns to 255.3 ns, alike on
 release 1.5 and release 1.6; with vin_clk at 5 MHz the run fails, at 1,669 ns and 1,846 ns.
+
+Release 1.7
+===========
+
+Release 1.7 mends a fault at the ports that releases 1.5 and 1.6 share and closes the crossed-reset
+paths on the new layout. Its RTL and test changes are patches in eco/release-1.7/, which make
+applies after release 1.6's to a copy under the build folder, and release 1.7 is a new layout of
+that copy. The flow is release 1.2's with one hook added, and the ECO stage is unchanged.
+
+Late field across the next request
+----------------------------------
+
+*Rule.* A field that starts after its first picture line was read gives underruns only and raises
+no repeat, and any other field that starts late is shown with an underrun for each picture line not
+yet written when it is read (interface specification, Requests and Where requests meet). A drop is
+raised only for a picture line lost to an elastic overrun.
+
+*Cause.* ``line_passed`` keeps a line that the reader has passed out of the buffer, but it needs
+``first_read_done``, which the next field request clears and only the next output field's first
+read sets again. A field answered more than about 0.9 ms late still sends rows after that request,
+and its lines then counted as not passed, since ``cur_field`` and ``cur_line`` still name its
+output field's last picture line. Each was written into a slot that no read frees, and the fifth
+overran, with ``field_shown`` set again by the request and ``field_counted`` set at the late
+field's start. fs_drop rose, and the frame store's skipped field gave one more black output field
+and a second drop.
+
+*Change.* ``passed_valid``, ``passed_field`` and ``passed_line`` keep the reader's last line of the
+output field before the request. They are taken at a field request that follows a read of that
+output field, held by a later request before the next output field's first read, and cleared when
+a field restarts the buffer, since only the field under way at the request can still send lines of
+that output field. A line of either parity at or above the kept line is passed as well, whichever
+request comes between. The first line of a field belongs to a new field and is never passed by the
+kept line. In a legal use a field's last picture line arrives before the vertical blanking that
+precedes the next request, so nothing changes at the ports. Eleven flops added.
+
+*Test.* The own bench's fields run ends with two late fields (test patch 91-late-overlap-test),
+since sign-off takes at most twelve bench runs. After a fresh reset, SD 525 at 1:1, the frame
+store answers the field 0 request 1.44 ms late and the field 1 request, taken while that field is
+still being sent, 1.81 ms late. The row whose slot is under way at each next request is sent at
+the end of its slot, so that five rows begin between that request and the next output field's
+first read. Each late field's output field must be black with an underrun for each picture line
+read after the field started (to within one), with no overrun, drop, repeat or line overrun and no
+pulse on the frame-store pins. The run fails on release 1.6 with fs_drop on line 282 and on line
+20 and passes with the patch. In a trial with every row at the start of its slot, four rows began
+in that window, which the four slots held, and release 1.6 passed.
+
+Crossed-reset paths in the flow
+-------------------------------
+
+*Rule.* Setup and hold are met through clear pins as for every path, at both corners in every
+mode (Crossed-reset timing).
+
+*Cause.* Release 1.6's layout missed setup by 1.369 ns at the slow corner from the input read
+side's reset flop through the FIFO read pointer's clear pins to INPUT_DROPPED. Timing repair had
+strung 12 buffers between the flop and its clear pins to keep them off the flop's other loads,
+since the flow timed no path through a clear pin, so each new layout met or missed by chance
+(release 1.5: +0.028 ns).
+
+*Change.* ``flow/crossed_resets.tcl`` makes the timer follow clear-to-output arcs in every stage
+that places or repairs for timing (global placement, the clock tree stage's repair, global route
+and the ECO stage). The arcs of the 91 clear pins below the three crossed-reset flops stay timed,
+and those of the other 5,470 clear and preset pins are disabled again, as the flow times them by
+default, since their resets assert asynchronously from their pins and would otherwise give paths
+from the reset pads through every reset tree. Release 1.7's make sets ``CROSSED_RESET_TIMING``, and
+the layouts of releases 1.2 to 1.6 are built without it. On the new layout the input read side's
+reset reaches the FIFO's clear pins through three buffers.
+
+*Test.* The own crossed-reset check on the layout handed on.
+

@@ -243,6 +243,28 @@ extraction. The records of the runs that decided something stand beside this tab
      - 0
      - 0 (router and sign-off)
      - 36,976 placed cells; 657,611 um2 of standard cells (59 %)
+   * - release 1.7, trial 1
+     - sealed GDS and ECO stage (ECO stage's timing); new layout of release 1.6's copy with patch
+       10-passed-lines and the crossed-reset hook, its timer variable local to the hook, so only the
+       ECO stage timed the crossed-reset paths (-1.178 ns before its repair, -0.426 ns after)
+     - working tree after commit 625ec47, not committed
+     - -0.426 (ECO stage, crossed-reset paths timed)
+     - not read
+     - +0.089 (ECO stage)
+     - not read
+     - not run
+     - not read
+   * - release 1.7, make signoff
+     - make signoff of a clean checkout: the same final DEF as the working build's; the release
+       configuration's whole run at the release bar ended SIGNOFF PASS (30 checks); the own checks
+       failed on scan capture alone, and the crossed-reset check passed (+1.024 ns)
+     - commit 42dee08
+     - +0.836
+     - 0
+     - +0.055 (func and bist), +0.079 (shift and capture)
+     - 0 (1 edge 1 track over the adjusted capacity)
+     - 0 (router and sign-off)
+     - 37,247 placed cells; 662,002 um2 of standard cells (59 %)
 
 (1) The kit's density rules fail without Activ and GatPoly fill, and a row of faults lies along
 y = 2125 um. The record of the first whole sign-off run gives the details.

@@ -9,59 +9,69 @@ core runs at 135 MHz and holds about 37,000 standard cells after layout and 11 S
 ports and registers in the Castine-VSC interface specification, and its use on a board in the
 Castine-VSC integration notes, all in doc/.
 
-![Release 1.6, a new layout of the patched RTL](runs/castine_r16.png)
+![Release 1.7, a new layout of the patched RTL](runs/castine_r17.png)
 
-**Release 1.6 is the commit that lands with this README; its layout and figures come from one
-`make signoff` of a clean checkout of commit 4a7e5b2 (run record "Release 1.6, make signoff of a
-clean checkout"). Status: SIGNOFF PASS at the release bar; two of the project's own checks fail and
-stay open in signoff/pending.** Release 1.6 mends the fault that release 1.5 left: a
-frame-store request in the vin_clk crossing when vin_clk stops no longer goes out after the restart
-(design plan, Release 1.6). rtl/ is release 1.2's and stays locked, as do release 1.3's patches in
-eco/. Release 1.4's patches in eco/metal/, release 1.5's in eco/release-1.5/ and release 1.6's in
-eco/release-1.6/ are applied after them to a copy, and release 1.6 is a new layout of that copy with
-release 1.2's flow and its ECO stage on sign-off's own parasitics. The scripts of releases 1.3 to
-1.5 stay in the tree with their own make targets, outside `make signoff` and CI; they were last run
-as releases at commits 1b0c2c4 (release 1.3), 0a1577e (release 1.4) and 67c9e80 (release 1.5).
+**Release 1.7 is the commit that lands with this README; its layout and figures come from one
+`make signoff` of a clean checkout of commit 42dee08 (run record "Release 1.7"). Status: SIGNOFF
+PASS at the release bar; one of the project's own checks, scan capture, fails and stays open in
+signoff/pending.** Release 1.7 mends a fault that releases 1.5 and 1.6 share: a field answered so
+late that it still sends rows after the next field request no longer overruns the elastic buffer
+or raises a drop. Its layout flow also times the crossed-reset paths through clear pins, which
+release 1.6's layout missed by 1.369 ns (design plan, Release 1.7). rtl/ is release 1.2's and stays
+locked, as do release 1.3's patches in eco/. Release 1.4's patches in eco/metal/ and those of
+releases 1.5 to 1.7 in eco/release-1.5/, eco/release-1.6/ and eco/release-1.7/ are applied after
+them to a copy, and release 1.7 is a new layout of that copy with release 1.2's flow, the
+crossed-reset timing hook and the ECO stage on sign-off's own parasitics. The scripts of releases
+1.3 to 1.6 stay in the tree with their own make targets, outside `make signoff` and CI; they were
+last run as releases at commits 1b0c2c4 (release 1.3), 0a1577e (release 1.4), 67c9e80 (release
+1.5) and 4a7e5b2 (release 1.6).
 
 The release configuration's whole run at the release bar (`--release`) in that `make signoff`
-ended SIGNOFF PASS with 30 checks passed, lock among them. The own checks that follow it in
-`make signoff` passed but for two, in signoff/pending: the crossed-reset timing check (-1.369 ns on
-the new layout) and the scan capture check (as in release 1.5), so `make signoff` ends with a
-failure. The figures in runs/signoff.csv come from the working build's whole run with `--record`
-(run record "Release 1.6"), on the same layout.
+ended SIGNOFF PASS with 30 checks passed, lock and record among them. The own checks that follow it
+in `make signoff` passed but for the scan capture check (as in releases 1.5 and 1.6), so
+`make signoff` ends with a failure. The figures in runs/signoff.csv come from `--record` runs of the
+working build (run record "Release 1.7"), whose final DEF is the same as that run's.
 
 ## Targets and results
 
-| target | specification | release 1.6 | release 1.5 | run | status |
+| target | specification | release 1.7 | release 1.6 | run | status |
 |---|---|---|---|---|---|
-| core clock | 135 MHz (7.407 ns), setup at slow 1.08 V 125 C with OCV, 0.22 ns uncertainty | setup slack +0.497 ns | +0.480 ns | sign-off | met |
-| hold | slow and fast corners, 50 ps uncertainty | +0.063 ns at the fast corner in func and bist, +0.016 ns in shift and capture | +0.050 and +0.060 ns | sign-off | met |
-| crossed-reset paths | setup and hold through clear pins, as for every path | -1.369 ns at the slow corner in func and bist (reset tree of the input read side) | +0.028 ns | own check | not met (signoff/pending) |
+| core clock | 135 MHz (7.407 ns), setup at slow 1.08 V 125 C with OCV, 0.22 ns uncertainty | setup slack +0.836 ns | +0.497 ns | sign-off | met |
+| hold | slow and fast corners, 50 ps uncertainty | +0.055 ns at the fast corner in func and bist, +0.079 ns in shift and capture | +0.063 and +0.016 ns | sign-off | met |
+| crossed-reset paths | setup and hold through clear pins, as for every path | setup +1.024 ns at the slow corner in func and bist, hold +0.118 ns at the fast corner | -1.369 ns | own check | met |
 | throughput | at least 1.0 input pixel per core cycle | 1.0 | 1.0 | bench `+test=rate` | met |
-| cells | about 32,000 standard cells, 11 SRAMs (planned 25,500 after synthesis at 6 taps) | 25,585 after synthesis, 37,061 in the final netlist; 11 SRAMs, 84 pads | 25,761 and 36,633 | sign-off | as planned |
+| cells | about 32,000 standard cells, 11 SRAMs (planned 25,500 after synthesis at 6 taps) | 25,653 after synthesis, 37,247 placed; 11 SRAMs, 84 pads | 25,585 and 36,976 | sign-off | as planned |
 | die | at most 6,220,800 um2 (2,160 x 2,880 um) | 6,220,800 um2, core 1,408.8 x 1,878.7 um | same | sign-off | met |
-| utilization | start at 53 % | 59 % placed (the SRAM column sets the core) | 59 % | flow report | as designed |
-| clock gating | at least 90 % of flops behind a gate | 97.8 % of 5,550 | 97.8 % of 5,550 | own check | met |
-| idle power | at most 15 % of full-load cell power | 12.6 % (1.844 of 14.612 mW) | 12.4 % | own check | met |
-| SD power | at most 40 % of full-load cell power | 37.7 % (5.508 mW) | 37.8 % | own check | met |
+| utilization | start at 53 % | 58.9 % placed (the SRAM column sets the core) | 58.7 % | sign-off | as designed |
+| clock gating | at least 90 % of flops behind a gate | 97.8 % of 5,561 | 97.8 % of 5,550 | own check | met |
+| idle power | at most 15 % of full-load cell power | 12.3 % (1.757 of 14.319 mW) | 12.6 % | own check | met |
+| SD power | at most 40 % of full-load cell power | 37.3 % (5.344 mW) | 37.7 % | own check | met |
 | SRAM enables | only on access cycles, in each workload | none of 11 enabled off an access, in 3 workloads | same | own check | met |
-| static IR drop | 2 % per rail at 1.25 x full load | 0.194 % on VDD and 0.152 % on VSS at 1.25 x (own report) | 0.195 % and 0.138 % | sign-off, own report | met |
+| static IR drop | 2 % per rail at 1.25 x full load | 0.177 % on VDD and 0.148 % on VSS at 1.25 x (own report) | 0.194 % and 0.152 % | sign-off, own report | met |
 | output latency | at most 6 core cycles | 3 | 3 | own check | met |
 | BIST | simulated on the final netlist | March C- passes on all 11; each planted fault fails its SRAM alone | same | own check, sign-off gatesim | met |
-| scan | chains flushed on the final netlist | 10 chains, 5,527 flops shifted; the capture check reads no figure | 5,529 | own checks | capture check fails (signoff/pending) |
+| scan | chains flushed on the final netlist | 10 chains, 5,538 flops shifted; the capture check reads no figure | 5,527 | own checks | capture check fails (signoff/pending) |
 | reset | no control output unknown after reset | none unknown on the RTL, synthesized and final netlists | same | own check | met |
 | checks before reset | no assertion judges a random start state | 0 of 5 seeds fail | 0 of 5 | own check | met |
 | DRC | kit deck, no waiver | 0 markers (3 of 3 items; the kit's extra rules not run) | 0 markers | sign-off | met |
 | LVS | clean | 23 of 23 items pass | 23 of 23 | sign-off | met |
-| coverage | 90 % of lines and branches | 97.2 % lines, 95.1 % branches by the own bench alone | 97.0 % and 94.9 % | sign-off | met |
-| mutants | 85 % of all, 70 % in control logic | 86.7 % (26 of 30) and 75.0 % (15 of 20) by the own bench alone, which binds at a release | 86.7 % and 75.0 % by the own bench alone | sign-off | met |
+| coverage | 90 % of lines and branches | 97.4 % lines, 95.2 % branches by the own bench alone | 97.2 % and 95.1 % | sign-off | met |
+| mutants | 85 % of all, 70 % in control logic | 86.7 % (26 of 30) and 75.0 % (15 of 20) by the own bench alone, which binds at a release | 86.7 % and 75.0 % | sign-off | met |
 
 ## What is closed and what is open
 
 Release 1.2's RTL is locked with the specification's limits and stays as it is, and so are release
-1.3's patches in eco/. Release 1.4's patches in eco/metal/, release 1.5's in eco/release-1.5/ and
-release 1.6's in eco/release-1.6/ are applied after them, each with its reason in the plan and in its
-commit.
+1.3's patches in eco/. Release 1.4's patches in eco/metal/ and those of releases 1.5 to 1.7 in
+eco/release-1.5/, eco/release-1.6/ and eco/release-1.7/ are applied after them, each with its reason
+in the plan and in its commit.
+
+Closed in release 1.7 (design plan, Release 1.7; run record "Release 1.7"):
+
+- A field answered so late that it still sends rows after the next field request gives underruns
+  alone: no overrun, no drop and no count in ELASTIC_OVERRUN or DROP_REQUESTS, for a late field of
+  either parity. The own bench's fields run now ends with two such fields and fails on release 1.6.
+- The crossed-reset paths through clear pins meet setup and hold at both corners in every mode on
+  the new layout, since the layout flow times them (+1.024 ns; release 1.6: -1.369 ns).
 
 Closed in release 1.6 (design plan, Release 1.6; run records "Release 1.6" and "Release 1.6, make
 signoff of a clean checkout"): no field, drop or repeat request taken before vin_clk stops goes out
@@ -95,12 +105,8 @@ run that fails on release 1.4 and passes now:
 
 Open:
 
-- The crossed-reset timing check fails on the new layout: -1.369 ns at the slow corner from the
-  input read side's reset through the FIFO read pointer's clear pins to INPUT_DROPPED, with 12
-  buffers between the reset flop and the clear pin. Neither the flow nor sign-off times paths
-  through clear pins, so each layout lands where its reset tree falls (release 1.5: +0.028 ns).
-- The scan capture check reads no figure: the new synthesis gives the FIFO overflow counter's
-  inferred gates an enable cone that reaches a reset synchronizer outside the chains.
+- The scan capture check reads no figure: it stops at a clock gate's enable cone that reaches the
+  input port's core-side reset synchronizer, which is outside the chains.
 - The reference model's field-lead check and the SD cases it passed still use the earlier rule and
   FS_LEAD 3, where the interface specification now gives FS_LEAD 4 for SD 525 at 1:1.
 - The new layout carries no spare cells; release 1.3's bank came from that release's ECO script.
@@ -108,15 +114,22 @@ Open:
   register.
 - Mutant survivors 19 (the merge's stale-luma drop, unreachable), 21, 23 and 28, and control
   survivors 91, 101, 105 and 107 (the elastic pending-word cancel, whose port change the
-  specification does not decide), as numbered in release 1.6's draw. Control mutant 103
-  (pend_valid stuck at 1) is caught by the extra bench only, so the own bench alone leaves it too.
+  specification does not decide), as numbered in release 1.7's draw, which are release 1.6's.
+  Control mutant 103 (pend_valid stuck at 1) is caught by the extra bench only, so the own bench
+  alone leaves it too.
 - vin_reset_shown accepts a repeated line's words as the line above's or black.
 - Release 1.5's two setup violations in the reset sweep with delays were not traced; they do not
-  occur on release 1.6's layout. The gate simulation with delays checks no SRAM setup or hold, has no
-  OCV, and runs vin_clk at 14.8 ns.
-- The kit's extra DRC rules were not run on the new layout. The own bench's runs took 51.8 s of
-  simulation in the release run, beside a CI run, and 38.9 s in a run of the commit before alone on
-  the same machine, about sign-off's 40 s guide; CI is over its 20-minute aim.
+  occur on the layouts of releases 1.6 and 1.7. The gate simulation with delays checks no SRAM setup
+  or hold, has no OCV, and runs vin_clk at 14.8 ns.
+- For a late field whose first picture lines the reader has passed, the interface specification's
+  start of underrun counting (the write of the field's first picture line) never comes; the chip
+  counts from the field's start. The specification's Overrun and underrun section does not itself
+  say that such a field's passed lines are not written; that follows from Requests and Where
+  requests meet.
+- The kit's extra DRC rules were not run on the new layout. The own bench's runs took 81.7 s of
+  simulation in the release run, beside a CI run, over sign-off's 40 s guide. In a trial build of the
+  bench for sign-off's simulator, the fields run took 33.8 s, against about 3 s before its two late
+  fields, since each late field must run past the next request. CI is over its 20-minute aim.
 - Sign-off's comparison of the synthesized netlist with the RTL rests on random simulation for the
   filters' product registers.
 
@@ -126,25 +139,25 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It checks the design as released, release 1.6: the sign-off command's lock, design, bench, coverage
-and mutants checks with the release configuration on the copy with release 1.6's patches (the last
+It checks the design as released, release 1.7: the sign-off command's lock, design, bench, coverage
+and mutants checks with the release configuration on the copy with release 1.7's patches (the last
 two with the extra bench), the reference model's own tests, and every run of the copy's extra bench
 in the project's simulator (a run listed in the copy's tests/extra/misses is reported and fails the
 step only once it passes; none is listed). It then runs the copy's synthesis and flow through
-placement in build/release-1.6, the project's equivalence proofs of the synthesized and placed
+placement in build/release-1.7, the project's equivalence proofs of the synthesized and placed
 netlists against the copy's RTL (at the outputs and SRAM pins), the floorplan and scan check, and the
 early sign-off of the placed design. `.ci/run` with an empty HOME, in a clean checkout of commit
-4a7e5b2, passed in 4,578 s, with a `make signoff` beside it for most of that time (on the machine
-used before, commit f308843 took 7,324 s). The commits after 4a7e5b2 change documents only.
+42dee08, passed in 4,674 s, with a `make signoff` beside it for most of that time; its mutants step
+took 4,213 s of that. The commits after 42dee08 change documents and run records only.
 
 | command | what it builds |
 |---|---|
-| `make` | release 1.6: the copy with release 1.6's patches, its synthesis through the sealed, filled GDS of the whole die, and the floorplan check, in build/release-1.6 (`make r15-layout` does the same for release 1.5, `make all` for release 1.2's RTL in build/) |
+| `make` | release 1.7: the copy with release 1.7's patches, its synthesis through the sealed, filled GDS of the whole die with the crossed-reset paths timed, and the floorplan check, in build/release-1.7 (`make r16-layout` and `make r15-layout` do the same for releases 1.6 and 1.5 without them, `make all` for release 1.2's RTL in build/) |
 | `make signoff` | `make`, the ECO stage on sign-off's parasitics, the release configuration's whole run at the release bar (`--release`), the own checks, power report, extra bench, crossed-reset timing and reset sweeps with the layout's delays from the copy, and the views and their read-back |
 | `make release-1.4` | releases 1.2, 1.3 and 1.4 as their releases built them (`frozen`, `release-1.3`, `eco-all`, `metal-all`; `make metal-checks` runs release 1.4's own checks), outside `make signoff` |
-| `make checks` | the project's own checks of the targets that sign-off does not measure (of release 1.2's layout; `make r16-checks` runs them from the copy on release 1.6's layout, `make r15-checks` on release 1.5's) |
-| `make views`, `make check-views` | GDS, LEF, Liberty at three corners, netlist, SPEF at each corner and SDC of each mode, from release 1.6's layout, and their read-back |
-| `make check-delay-sim` | reset_vin and reset_ring on release 1.6's netlist with the layout's delays at the slow and fast corners |
+| `make checks` | the project's own checks of the targets that sign-off does not measure (of release 1.2's layout; `make r17-checks` runs them from the copy on release 1.7's layout, `make r16-checks` and `make r15-checks` on the layouts of releases 1.6 and 1.5) |
+| `make views`, `make check-views` | GDS, LEF, Liberty at three corners, netlist, SPEF at each corner and SDC of each mode, from release 1.7's layout, and their read-back |
+| `make check-delay-sim` | reset_vin and reset_ring on release 1.7's netlist with the layout's delays at the slow and fast corners |
 | `make power-report` | power and static IR drop of the three workloads, with an IR map |
 | `make power-breakdown` | each workload's cell power by clock-tree level and unit |
 | `python3 model/make_cases.py --out tests/cases` | the bench's vectors from the reference model |
@@ -177,8 +190,8 @@ the model, the checks and the functional patch script.
 | tests/cases/ | the benches' vectors, generated by model/make_cases.py and model/make_field_cases.py |
 | constraints/ | SDC by mode: func, shift, bist, capture, and the flow's own |
 | flow/ | floorplan, pads, macros, keep-out, grid, scan, tree, routing, fill and ECO scripts |
-| eco/ | release 1.3's RTL and test patches, the functional patch script, the ECO script and its make rules; in eco/metal/, release 1.4's patches, edit files and metal-only ECO scripts; in eco/release-1.5/ and eco/release-1.6/, the patches of releases 1.5 and 1.6 and the rules that lay out each patched copy |
-| signoff/ | the sign-off configurations of releases 1.2 to 1.6 (castine-r16.toml is the release's), the locked limits and, while an item is open, the pending list |
+| eco/ | release 1.3's RTL and test patches, the functional patch script, the ECO script and its make rules; in eco/metal/, release 1.4's patches, edit files and metal-only ECO scripts; in eco/release-1.5/ to eco/release-1.7/, the patches of releases 1.5 to 1.7 and the rules that lay out each patched copy |
+| signoff/ | the sign-off configurations of releases 1.2 to 1.7 (castine-r17.toml is the release's), the locked limits and, while an item is open, the pending list |
 | scripts/ | the project's own checks and reports |
 | doc/ | the plan, the interface specification, the integration notes and the design review |
 | runs/ | the run table, the run records, the layout and congestion pictures and report excerpts |
