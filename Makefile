@@ -5,8 +5,8 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SYNTH_NETLIST = $(BUILD)/synth/castine_chip.v
 OUTLINE = $(BUILD)/flow/outline.tcl
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
-# The layout handed on is release 1.7's, a new layout of the copy with release 1.7's patches after its ECO stage.
-HANDOFF = $(BUILD)/release-1.7/flow/6_final
+# The layout handed on is release 1.8's, a new layout of the copy with release 1.7's patches after its ECO stage.
+HANDOFF = $(BUILD)/release-1.8/flow/6_final
 
 include tools/tools.mk
 include tools/equiv.mk
@@ -17,12 +17,13 @@ include eco/metal/metal.mk
 include eco/release-1.5/release.mk
 include eco/release-1.6/release.mk
 include eco/release-1.7/release.mk
+include eco/release-1.8/release.mk
 
 .PHONY: release all synth floorplan place cts grt route final views image check
 .DEFAULT_GOAL := release
 
-# Release 1.7's layout, from the copy with release 1.7's patches.
-release: r17-layout
+# Release 1.8's layout, from the copy with release 1.7's patches.
+release: r18-layout
 
 # Release 1.2's layout, from rtl/, and the stages of whichever copy RTL_FILES names.
 all: final check
@@ -75,14 +76,14 @@ $(FINAL).gds: $(FLOW_RESULTS)/6_final.gds $(OUTLINE) flow/fill.py
 	  > $(FINAL)_front_fill.log 2>&1 || { tail -5 $(FINAL)_front_fill.log; exit 1; }
 
 # HAND-OFF VIEWS
-# GDS, netlist, LEF and Liberty at three corners of the layout handed on (release 1.7's), its SPEF at each corner
+# GDS, netlist, LEF and Liberty at three corners of the layout handed on (release 1.8's), its SPEF at each corner
 # from sign-off's own extraction, and the constraints of each mode with their sourced files written in.
 VIEWS = $(BUILD)/views
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES = func shift bist capture
 VIEW_PARASITICS = $(BUILD)/signoff/views/parasitics
 
-views: $(R17_BUILD)/final.done $(addprefix $(VIEWS)/castine_chip,.lef _slow.lib _typ.lib _fast.lib .v .gds) \
+views: $(R18_BUILD)/final.done $(addprefix $(VIEWS)/castine_chip,.lef _slow.lib _typ.lib _fast.lib .v .gds) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/castine_chip_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/castine_chip_$(mode).sdc)
 
@@ -156,17 +157,19 @@ check: $(FLOW_RESULTS)/3_5_place_dp.def
 	python3 flow/check_floorplan.py --def $< --config flow/config.mk --netlist $(SYNTH_NETLIST)
 
 # SIGN-OFF
-# Release 1.7 from a clean checkout: the layout of the copy with release 1.7's patches with its ECO stage on
+# Release 1.8 from a clean checkout: the layout of the copy with release 1.7's patches with its ECO stage on
 # sign-off's own parasitics, the release configuration whole at the release bar, the own checks from the copy on
-# that layout, and the views and their read-back. The release bar runs every check of a whole run and judges the
-# benches' figures by the design's own bench alone; the extra bench's runs are an own check here. Each step after
-# the layout runs even when an earlier one fails, and the target fails if any did. Releases 1.2 to 1.6 are rebuilt
-# by the targets after it and by r15-final, r15-checks, r16-final and r16-checks, which are no part of it.
-.PHONY: signoff frozen release-1.3 release-1.4 eco-checks metal-checks r15-checks r16-checks r17-checks
-signoff: $(R17_BUILD)/final.done
+# that layout, the TopMetal2 wide-line space on its GDS, and the views and their read-back. The release bar runs
+# every check of a whole run and judges the benches' figures by the design's own bench alone; the extra bench's runs
+# are an own check here. Each step after the layout runs even when an earlier one fails, and the target fails if any
+# did. Releases 1.2 to 1.7 are rebuilt by the targets after it and by r15-final, r15-checks, r16-final, r16-checks,
+# r17-final and r17-checks, which are no part of it.
+.PHONY: signoff frozen release-1.3 release-1.4 eco-checks metal-checks r15-checks r16-checks r17-checks r18-checks
+signoff: $(R18_BUILD)/final.done
 	signoff run $(RELEASE_CONFIG) -D build=$(BUILD) --release -j $(THREADS) --out $(BUILD)/signoff/castine; \
 	  status=$$?; \
-	  $(MAKE) --no-print-directory r17-checks || status=1; \
+	  $(MAKE) --no-print-directory r18-checks || status=1; \
+	  $(MAKE) --no-print-directory check-wide-spacing || status=1; \
 	  $(MAKE) --no-print-directory views check-views || status=1; exit $$status
 
 # Release 1.2's layout with its ECO stage, as release 1.2's make signoff built it.
@@ -253,21 +256,45 @@ r16-checks: $(R16_BUILD)/final.done
 	    || status=1; \
 	  exit $$status
 
-# Release 1.7's checks, from the copy with release 1.7's patches on the layout handed on and sign-off's extraction
-# of it.
+# Release 1.7's checks, from the copy with release 1.7's patches on release 1.7's layout and sign-off's extraction of
+# its routed layout, which its ECO stage left unchanged. They are not part of make signoff.
 R17_CHECK_VARS = BUILD=$(abspath $(R17_BUILD))/checks THREADS=$(THREADS) SYNTH_NETLIST=$(abspath $(R17_BUILD))/synth/castine_chip.v \
-  CHECK_NETLIST=$(abspath $(HANDOFF)).v CHECK_DEF=$(abspath $(HANDOFF)).def CHECK_SPEF=$(abspath $(HANDOFF)).spef \
-  CHECK_SDC=$(abspath $(HANDOFF)).sdc CHECK_SPEF_DIR=$(abspath $(BUILD))/signoff/castine/parasitics
+  CHECK_NETLIST=$(abspath $(R17_FINAL)).v CHECK_DEF=$(abspath $(R17_FINAL)).def CHECK_SPEF=$(abspath $(R17_FINAL)).spef \
+  CHECK_SDC=$(abspath $(R17_FINAL)).sdc CHECK_SPEF_DIR=$(abspath $(R17_SIGNOFF_PARASITICS))
 
 r17-checks: $(R17_BUILD)/final.done
 	status=0; \
 	  $(MAKE) --no-print-directory -C $(R17_SRC) $(R17_CHECK_VARS) checks || status=1; \
 	  $(MAKE) --no-print-directory -C $(R17_SRC) $(R17_CHECK_VARS) power-report || status=1; \
-	  python3 $(R17_SRC)/scripts/run_extra_bench.py --config $(RELEASE_CONFIG) --var build=$(abspath $(BUILD)) \
+	  python3 $(R17_SRC)/scripts/run_extra_bench.py --config signoff/castine-r17.toml --var build=$(abspath $(BUILD)) \
 	    --work $(abspath $(R17_BUILD))/checks/extra_bench --sim='$(CHECK_SIM)' --sim-netlist='$(CHECK_SIM_NETLIST)' \
+	    || status=1; \
+	  exit $$status
+
+# Release 1.8's checks, from release 1.7's copy on the layout handed on and sign-off's extraction of it, in release
+# 1.8's build folder.
+R18_CHECK_VARS = BUILD=$(abspath $(R18_BUILD))/checks THREADS=$(THREADS) SYNTH_NETLIST=$(abspath $(R18_BUILD))/synth/castine_chip.v \
+  CHECK_NETLIST=$(abspath $(HANDOFF)).v CHECK_DEF=$(abspath $(HANDOFF)).def CHECK_SPEF=$(abspath $(HANDOFF)).spef \
+  CHECK_SDC=$(abspath $(HANDOFF)).sdc CHECK_SPEF_DIR=$(abspath $(BUILD))/signoff/castine/parasitics
+
+r18-checks: $(R18_BUILD)/final.done
+	status=0; \
+	  $(MAKE) --no-print-directory -C $(R17_SRC) $(R18_CHECK_VARS) checks || status=1; \
+	  $(MAKE) --no-print-directory -C $(R17_SRC) $(R18_CHECK_VARS) power-report || status=1; \
+	  python3 $(R17_SRC)/scripts/run_extra_bench.py --config $(RELEASE_CONFIG) --var build=$(abspath $(BUILD)) \
+	    --work $(abspath $(R18_BUILD))/checks/extra_bench --sim='$(CHECK_SIM)' --sim-netlist='$(CHECK_SIM_NETLIST)' \
 	    || status=1; \
 	  $(MAKE) --no-print-directory check-delay-sim || status=1; \
 	  exit $$status
+
+# TOPMETAL2 WIDE-LINE SPACE
+# The kit's recommended rule TM2.bR on the GDS handed on, which sign-off's DRC of this die does not show. Any other
+# GDS can be given, such as release 1.7's (WIDE_SPACING_GDS=build/release-1.7/flow/6_final.gds).
+WIDE_SPACING_GDS ?= $(HANDOFF).gds
+
+.PHONY: check-wide-spacing
+check-wide-spacing:
+	python3 scripts/check_wide_spacing.py --gds $(WIDE_SPACING_GDS)
 
 # The reset offset sweeps of release 1.7's bench on the netlist handed on, with the delays of sign-off's
 # parasitics at the slow and fast corners.
@@ -280,4 +307,4 @@ check-delay-sim: r17-rtl
 	  --corner fast_1p32V_m40C=$(DELAY_SIM_PARASITICS)/fast_1p32V_m40C.spef \
 	  --runs reset_vin reset_ring --src $(abspath $(R17_SRC)) --platform-dir $(PLATFORM_DIR) \
 	  --threads $(THREADS) --plusarg=+period_ns=7.407 --sim='$(CHECK_SIM)' --sim-sdf='$(CHECK_SIM_SDF)' \
-	  --work $(abspath $(R17_BUILD))/checks/delay_sim
+	  --work $(abspath $(R18_BUILD))/checks/delay_sim

@@ -1,6 +1,7 @@
 SIGNOFF_CONFIG = signoff/castine.toml
-# The design as released is release 1.7, the copy with release 1.7's patches that release 1.7's configuration names.
-RELEASE_CONFIG = signoff/castine-r17.toml
+# The design as released is release 1.8, a layout of the copy with release 1.7's patches that release 1.8's
+# configuration names.
+RELEASE_CONFIG = signoff/castine-r18.toml
 
 .PHONY: ci ci-bench ci-model ci-flow ci-early extra-bench
 
@@ -23,9 +24,9 @@ extra-bench: r17-rtl
 	  --work $(abspath $(BUILD))/extra_bench $(CHECK_SIM_ARGS)
 
 # The release's synthesis and flow through placement, the equivalence proofs of the synthesized and placed
-# netlists against the copy with release 1.7's patches, and the floorplan and scan check, in the copy's own build folder.
+# netlists against the copy with release 1.7's patches, and the floorplan and scan check, in release 1.8's build folder.
 ci-flow: r17-rtl
-	$(R17_MAKE) synth place equiv check
+	$(R18_MAKE) synth place equiv check
 
 ci-early: ci-flow
-	signoff run $(RELEASE_CONFIG) -D build=$(BUILD) --early $(R17_PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early
+	signoff run $(RELEASE_CONFIG) -D build=$(BUILD) --early $(R18_PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early

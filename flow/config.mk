@@ -38,6 +38,10 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/keepout.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+# The space between the VDD and VSS core rings, in um. From release 1.8 on it is 5.0, as the kit's recommended rule
+# TM2.bR asks of 10 um lines on TopMetal2. The layouts of releases 1.2 to 1.7 were drawn with 3.0, which breaks that
+# rule along the south and north sides of the core, and their targets keep it.
+export CORE_RING_SPACING ?= 3.0
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
 
 # PARASITICS

@@ -8,8 +8,11 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
+# The VDD and VSS rings are 10 um wide and run side by side around the core, so the kit's recommended rule TM2.bR
+# asks 5 um between them on TopMetal2. CORE_RING_SPACING gives the space on both layers (flow/config.mk).
 define_pdn_grid -name core_grid -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 -core_offsets 5.0 -connect_to_pads
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings $::env(CORE_RING_SPACING) \
+  -core_offsets 5.0 -connect_to_pads
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width 4.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
