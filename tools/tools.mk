@@ -99,8 +99,9 @@ $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
 endif
 
 # ECO
-# A placement and metal change on the routed layout. The script repairs setup against sign-off's parasitics of
-# that layout and writes the patched database, views and GDS under flow/eco, leaving the flow's results as they are.
+# A placement and metal change on the routed layout, by the script that ECO_SCRIPT names, against sign-off's
+# parasitics of that layout. It writes the patched database, views and GDS under flow/eco, leaving the flow's
+# results as they are.
 ifeq ($(DESIGN_CONFIG),)
 
 ECO_DIR = $(BUILD)/flow/eco
@@ -112,11 +113,16 @@ ECO_FLOW = $(FLOW) RESULTS_DIR=$(abspath $(ECO_DIR)) OBJECTS_DIR=$(abspath $(ECO
 .PHONY: eco
 eco: $(ECO_DIR)/6_final.gds
 
-$(ECO_DIR)/6_final.odb: $(FLOW_RESULTS)/6_final.odb flow/eco.tcl flow/crossed_resets.tcl
+# ECO_SCRIPT names the stage's script: flow/eco.tcl repairs setup, and flow/ring_eco.tcl draws the grid again with
+# the core rings CORE_RING_SPACING apart and routes the nets that the new grid reaches.
+ECO_SCRIPT ?= flow/eco.tcl
+
+$(ECO_DIR)/6_final.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_SCRIPT) flow/eco_common.tcl flow/crossed_resets.tcl flow/pdn.tcl
 	mkdir -p $(ECO_DIR)
 	rm -f $(ECO_DIR)/6_*
 	ECO_DIR=$(abspath $(ECO_DIR)) ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco > $(ECO_DIR)/eco.log 2>&1 \
+	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=$(basename $(notdir $(ECO_SCRIPT))) \
+	  > $(ECO_DIR)/eco.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
 	test -f $@
 
