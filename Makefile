@@ -5,7 +5,8 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SYNTH_NETLIST = $(BUILD)/synth/castine_chip.v
 OUTLINE = $(BUILD)/flow/outline.tcl
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
-# The layout handed on is release 1.8's, a new layout of the copy with release 1.7's patches after its ECO stage.
+# The layout handed on is release 1.8's: release 1.7's final layout of the copy with release 1.7's patches, with its
+# core rings drawn again by an ECO stage.
 HANDOFF = $(BUILD)/release-1.8/flow/6_final
 
 include tools/tools.mk
@@ -22,8 +23,8 @@ include eco/release-1.8/release.mk
 .PHONY: release all synth floorplan place cts grt route final views image check
 .DEFAULT_GOAL := release
 
-# Release 1.8's layout, from the copy with release 1.7's patches.
-release: r18-layout
+# Release 1.8's layout: release 1.7's, from the copy with release 1.7's patches, with its ECO stages.
+release: r18-final
 
 # Release 1.2's layout, from rtl/, and the stages of whichever copy RTL_FILES names.
 all: final check
@@ -157,13 +158,14 @@ check: $(FLOW_RESULTS)/3_5_place_dp.def
 	python3 flow/check_floorplan.py --def $< --config flow/config.mk --netlist $(SYNTH_NETLIST)
 
 # SIGN-OFF
-# Release 1.8 from a clean checkout: the layout of the copy with release 1.7's patches with its ECO stage on
-# sign-off's own parasitics, the release configuration whole at the release bar, the own checks from the copy on
-# that layout, the TopMetal2 wide-line space on its GDS, and the views and their read-back. The release bar runs
-# every check of a whole run and judges the benches' figures by the design's own bench alone; the extra bench's runs
-# are an own check here. Each step after the layout runs even when an earlier one fails, and the target fails if any
-# did. Releases 1.2 to 1.7 are rebuilt by the targets after it and by r15-final, r15-checks, r16-final, r16-checks,
-# r17-final and r17-checks, which are no part of it.
+# Release 1.8 from a clean checkout: release 1.7's layout of the copy with release 1.7's patches with its ECO stage on
+# sign-off's own parasitics, the ECO stage that draws its core rings again, the release configuration whole at the
+# release bar, the own checks from the copy on that layout, the TopMetal2 wide-line space on its GDS, and the views
+# and their read-back. The release bar runs every check of a whole run and judges the benches' figures by the
+# design's own bench alone; the extra bench's runs are an own check here. Each step after the layout runs even when
+# an earlier one fails, and the target fails if any did. Releases 1.2 to 1.6 are rebuilt by the targets after it and
+# by r15-final, r15-checks, r16-final and r16-checks, and release 1.7's checks by r17-checks, which are no part of
+# it.
 .PHONY: signoff frozen release-1.3 release-1.4 eco-checks metal-checks r15-checks r16-checks r17-checks r18-checks
 signoff: $(R18_BUILD)/final.done
 	signoff run $(RELEASE_CONFIG) -D build=$(BUILD) --release -j $(THREADS) --out $(BUILD)/signoff/castine; \
@@ -272,8 +274,8 @@ r17-checks: $(R17_BUILD)/final.done
 	  exit $$status
 
 # Release 1.8's checks, from release 1.7's copy on the layout handed on and sign-off's extraction of it, in release
-# 1.8's build folder.
-R18_CHECK_VARS = BUILD=$(abspath $(R18_BUILD))/checks THREADS=$(THREADS) SYNTH_NETLIST=$(abspath $(R18_BUILD))/synth/castine_chip.v \
+# 1.8's build folder. The netlist of synthesis is release 1.7's.
+R18_CHECK_VARS = BUILD=$(abspath $(R18_BUILD))/checks THREADS=$(THREADS) SYNTH_NETLIST=$(abspath $(R17_BUILD))/synth/castine_chip.v \
   CHECK_NETLIST=$(abspath $(HANDOFF)).v CHECK_DEF=$(abspath $(HANDOFF)).def CHECK_SPEF=$(abspath $(HANDOFF)).spef \
   CHECK_SDC=$(abspath $(HANDOFF)).sdc CHECK_SPEF_DIR=$(abspath $(BUILD))/signoff/castine/parasitics
 

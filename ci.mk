@@ -24,9 +24,10 @@ extra-bench: r17-rtl
 	  --work $(abspath $(BUILD))/extra_bench $(CHECK_SIM_ARGS)
 
 # The release's synthesis and flow through placement, the equivalence proofs of the synthesized and placed
-# netlists against the copy with release 1.7's patches, and the floorplan and scan check, in release 1.8's build folder.
+# netlists against the copy with release 1.7's patches, and the floorplan and scan check, in the copy's own build
+# folder. Release 1.8 keeps release 1.7's placement.
 ci-flow: r17-rtl
-	$(R18_MAKE) synth place equiv check
+	$(R17_MAKE) synth place equiv check
 
 ci-early: ci-flow
-	signoff run $(RELEASE_CONFIG) -D build=$(BUILD) --early $(R18_PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early
+	signoff run $(RELEASE_CONFIG) -D build=$(BUILD) --early $(R17_PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early

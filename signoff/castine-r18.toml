@@ -1,16 +1,18 @@
 include = ["signoff/castine.limits.toml", "signoff/castine.common.toml"]
 name = "castine"
 
-# Release 1.8 is a new layout of release 1.7's copy, with the core rings 5 um apart. make applies the patches of eco/,
-# eco/metal/, eco/release-1.5/, eco/release-1.6/ and eco/release-1.7/ in that order to a copy under the build folder,
-# and lays the copy out in a folder of its own with the flow, which times the crossed-reset paths, and its ECO stage.
+# Release 1.8 is release 1.7's final layout with the core rings 5 um apart, drawn again by an ECO stage. make applies
+# the patches of eco/, eco/metal/, eco/release-1.5/, eco/release-1.6/ and eco/release-1.7/ in that order to a copy
+# under the build folder, lays the copy out as release 1.7 with the flow, which times the crossed-reset paths, and its
+# ECO stage, and then draws the grid of that layout again in a folder of its own. The netlist of synthesis is release
+# 1.7's.
 design = "$build/release-1.7/design.json"
 
 [vars]
 build = "build"
 
 [files]
-synth = "$build/release-1.8/synth/castine_chip.v"
+synth = "$build/release-1.7/synth/castine_chip.v"
 def = "$build/release-1.8/flow/6_final.def"
 gds = "$build/release-1.8/flow/6_final.gds"
 
