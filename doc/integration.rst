@@ -40,9 +40,16 @@ release 1.5's RTL with that change, with the same flow (Castine-VSC design plan,
 change at the ports is under Changes in release 1.6.
 
 Release 1.7 mends a late field's overrun and is a new layout of release 1.6's RTL with that change,
-with the flow timing the crossed-reset paths (Castine-VSC design plan, Release 1.7). It carries no
-spare cells. Its change at the ports is under Changes in release 1.7, and its status and figures are
-those of the run record "Release 1.7". The open items are listed at the end.
+with the flow timing the crossed-reset paths (Castine-VSC design plan, Release 1.7). Its change at
+the ports is under Changes in release 1.7, and its status and figures are those of the run record
+"Release 1.7".
+
+Release 1.8 is release 1.7's final layout with the VDD and VSS core rings drawn again 5 um apart
+instead of 3 um, as the kit's recommended rule TM2.bR asks of the 10 um rings on TopMetal2
+(Castine-VSC design plan, Release 1.8). Its cells and placement are release 1.7's, and two signal
+nets beside the outer ring were routed again. Nothing changes at the ports or in the pad map, and
+it carries no spare cells. Its status and figures are those of the run record "Release 1.8". The open
+items are listed at the end.
 
 Die and supplies
 ================
@@ -470,7 +477,8 @@ Power and IR drop
 =================
 
 The core grid is a ring on TopMetal1 and TopMetal2 fed by the five VDD and five VSS pads, with
-straps on TopMetal1 and TopMetal2 at a 75.6 um pitch and Metal5 stripes over the SRAMs. The
+straps on TopMetal1 and TopMetal2 at a 75.6 um pitch and Metal5 stripes over the SRAMs. The VDD and
+VSS rings are 10 um wide and, from release 1.8 on, 5 um apart (3 um up to release 1.7). The
 specification's limit is a static drop of 2 % per rail at 1.25 times full-load power, so 1.6 % at
 full load. The chip is one level, so the whole budget belongs to its own grid.
 
@@ -585,7 +593,7 @@ In operation test_mode and scan_en are tied low.
   Release 1.6's takes the stop flag's two synchronizer flops out of chain 8 (550), so 5,527 (run
   record "Release 1.6"). Release 1.7's new layout stitches its eleven new flops in by location:
   chains 0 to 7 hold 611 flops, chain 8 holds 550 and chain 9 holds 100, so 5,538 (run record
-  "Release 1.7").
+  "Release 1.7"). Release 1.8 keeps release 1.7's cells and chains.
   The project's scan shift check on its final netlist shifted through all ten chains. Its scan
   capture check loads 17 patterns, one from an LFSR and 16 that a solver derives from the clock
   gates' enable logic so that each of the 468 gates opens in at least one pattern, and gives each
@@ -646,7 +654,7 @@ folder. They are built, never committed.
      - the constraints of each mode as one file, with the shared clock, port and crossing files
        written in where the mode sources them
 
-* The views come from release 1.7's layout, which ``make views`` builds first.
+* The views come from release 1.8's layout, which ``make views`` builds first.
 * The SDC views set no propagated clocks. A timing run on the views propagates them, as the
   project's read-back does (``make check-views``), which reads every view back with the placer and
   the timer, each mode and corner in a session of its own.
@@ -740,7 +748,7 @@ DROP_REQUESTS, which blacked out one more output field.
 Spare cells
 ===========
 
-The layouts of releases 1.5 to 1.7 carry no spare cells. What follows holds for releases 1.3 and 1.4.
+The layouts of releases 1.5 to 1.8 carry no spare cells. What follows holds for releases 1.3 and 1.4.
 
 Release 1.3 carries 1,160 spare cells for later metal-only changes, in 58 clusters on a 150 um grid
 over the standard-cell area, clear of the SRAM column and its channels, the keep-out and the pads.
@@ -803,6 +811,15 @@ the rerouted nets.
 Open items
 ==========
 
+* The fall of fs_drop and fs_repeat after a reset pin's fall, bounded at 9 ns (interface
+  specification, Requests), is timed neither by the layout flow nor by sign-off. Only the reset
+  sweeps with the layout's delays check it. On release 1.8's layout, whose cells and wires are
+  release 1.7's, the slow-corner sweep shows the pins low 8.675 ns after vin_rst_n falls, more
+  than the 8.5 ns that the specification gives for the pads and the reset tree, and the timer gives
+  9.44 ns from the port without derates. A trial layout of the same copy gave 9.82 ns in the timer and
+  failed the sweep (run record "Release 1.8").
+* Sign-off's DRC of this die does not show the kit's recommended rule TM2.bR. The project's own
+  check ``make check-wide-spacing`` stands in for that rule on the GDS handed on.
 * core_rst_n still asserts asynchronously into the ring node's response register, so a core reset
   on the ring_clk edge that loads a reply can corrupt the response in flight. Release 1.4 fixes
   the vin_clk side's dropped-word count only.

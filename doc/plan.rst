@@ -870,7 +870,9 @@ Power grid and IR drop
 
 * Metal1 rails on the cell rows connect straight to TopMetal1 straps of 2.2 um, which meet
   TopMetal2 straps of 4.0 um. Both run at a pitch of 75.6 um. A core ring of 10 um on
-  TopMetal1 and TopMetal2 is fed by the five VDD and five VSS pads.
+  TopMetal1 and TopMetal2 is fed by the five VDD and five VSS pads. The VDD and VSS rings lie
+  5 um apart, since the kit's recommended rule TM2.bR asks 5 um between TopMetal2 lines wider
+  than 5 um that run side by side for more than 50 um (Release 1.8).
 * Metal5 stripes of 2 um at a 10 um pitch lie across each SRAM, where they pick up its Metal4
   supply pins and meet the TopMetal1 straps. Metal5 carries no other supply, so it is left to the
   signals.
@@ -1981,3 +1983,53 @@ reset reaches the FIFO's clear pins through three buffers.
 
 *Test.* The own crossed-reset check on the layout handed on.
 
+Release 1.8
+===========
+
+Release 1.8 is release 1.7's final layout with the core rings 5 um apart. It changes no RTL, no
+test, no cell and no placement. An ECO stage draws the power grid of release 1.7's final database
+again with the wider space and routes again the signal nets that the new grid's shapes reach.
+
+Core ring space
+---------------
+
+*Rule.* The kit's recommended rule TM2.bR: where at least one of two TopMetal2 lines is wider than
+5.0 um and they run side by side for more than 50.0 um, they lie at least 5.0 um apart, outside
+inductor regions.
+
+*Cause.* The VDD and VSS core rings are 10 um wide and were drawn 3 um apart on both layers. On
+TopMetal2 they run side by side for 1,446.8 um along the south and north sides of the core, which
+breaks TM2.bR at (1,079.76, 482.46) and (1,079.76, 2,394.12) um on release 1.7's layout. The grid
+script has drawn them 3 um apart since the first layout flow.
+Sign-off's DRC of this die shows no TM2.bR marker. The kit's deck, run alone with its TopMetal2
+table and its recommended rules, shows none either in the KLayout installed here, flat or deep,
+even on a crop that holds only the two rings: its separation check between TopMetal2 and the wide
+part of TopMetal2 finds no pair there with KLayout's default shielding, and finds the pair with
+shielding turned off, as does a space check of TopMetal2 with the same projection limit.
+
+*Change.* ``flow/pdn.tcl`` takes the space between the rings from ``CORE_RING_SPACING``, 3.0 um by
+default, so that the targets of releases 1.2 to 1.7 build their layouts as before. The ECO stage
+``flow/ring_eco.tcl`` reads release 1.7's final database, removes its grid and draws it again from
+``flow/pdn.tcl`` with 5.0 um, on TopMetal1 too, where no such rule applies. The grid it draws is the
+one that the floorplan step draws with that space, shape for shape. The outer ring moves 2 um
+outward and keeps 25.4 um to the pad row on the west and east sides and 149.0 um on the south and
+north sides. The followpins of the outer ring's net reach 2 um further, and their via stacks to
+TopMetal1 move with the ring. Removing the grid also removes the VDD and VSS ports, so the stage
+puts back their pins outside the core rings, on the supply pads' bond pads, beside the new grid's
+own pins. The router's checker then lists what the new shapes break, each signal net named there
+is routed again, and the stage stops if a violation names no signal net, if any is left, or if any
+cell moved or changed.
+
+The stage keeps release 1.7's cells and wires because the fall of the fs pins after a reset pin's
+fall, which the interface specification bounds at 9 ns (Requests), is timed neither by the flow
+nor by sign-off, and only the reset sweeps with the layout's delays check it. On the layout handed
+on the slow-corner sweep shows the pins low 8.675 ns after vin_rst_n falls; a new layout of the
+same copy with the wider space placed its cells differently and failed that sweep (run record
+"Release 1.8").
+
+*Test.* The own check ``make check-wide-spacing`` measures TM2.bR on the GDS handed on with
+KLayout's Python module (``scripts/check_wide_spacing.py``): the TopMetal2 drawing merged, less
+inductor regions; its parts wider than 5.0 um (shrunk by 2.5 um and grown back); every space under
+5.0 um between two edges that project onto each other by more than 50.0 um; and of those, each pair
+with one edge on a wide part along more than 50.0 um of the other. It fails on release 1.7's GDS
+with the two markers above and is part of make signoff.

@@ -265,6 +265,28 @@ extraction. The records of the runs that decided something stand beside this tab
      - 0 (1 edge 1 track over the adjusted capacity)
      - 0 (router and sign-off)
      - 37,247 placed cells; 662,002 um2 of standard cells (59 %)
+   * - release 1.8, trial
+     - sealed GDS and ECO stage (sign-off's layout and timing checks); new layout of release 1.7's
+       copy with the core rings 5 um apart; the cells placed differently, and the reset sweep
+       reset_vin with the layout's delays failed at both corners
+     - commit 55275a9, working build
+     - +0.667
+     - 0
+     - +0.081 (func and bist), +0.096 (shift and capture)
+     - not read
+     - 0 (sign-off)
+     - 37,297 placed cells; 660,095 um2 of standard cells (59 %)
+   * - release 1.8, make signoff
+     - make signoff of a clean checkout: release 1.7's final layout with the ring ECO stage (2 nets
+       routed again, no cell changed); the release configuration's whole run at the release bar ended SIGNOFF PASS (30 checks); the own
+       checks failed on scan capture alone, and the own TM2.bR check found no marker
+     - commit 999ec29
+     - +0.836
+     - 0
+     - +0.055 (func and bist), +0.079 (shift and capture)
+     - release 1.7's
+     - 0 (router and sign-off)
+     - 37,247 placed cells; 662,002 um2 of standard cells (59 %)
 
 (1) The kit's density rules fail without Activ and GatPoly fill, and a row of faults lies along
 y = 2125 um. The record of the first whole sign-off run gives the details.
