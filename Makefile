@@ -5,9 +5,9 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SYNTH_NETLIST = $(BUILD)/synth/castine_chip.v
 OUTLINE = $(BUILD)/flow/outline.tcl
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
-# The layout handed on is release 1.8's: release 1.7's final layout of the copy with release 1.7's patches, with its
-# core rings drawn again by an ECO stage.
-HANDOFF = $(BUILD)/release-1.8/flow/6_final
+# The layout handed on is release 1.9's: release 1.7's final layout of the copy with release 1.7's patches, with its
+# core rings drawn again by release 1.8's ECO stage and its reset paths to the frame-store pins by release 1.9's.
+HANDOFF = $(BUILD)/release-1.9/flow/6_final
 
 include tools/tools.mk
 include tools/equiv.mk
@@ -19,12 +19,13 @@ include eco/release-1.5/release.mk
 include eco/release-1.6/release.mk
 include eco/release-1.7/release.mk
 include eco/release-1.8/release.mk
+include eco/release-1.9/release.mk
 
 .PHONY: release all synth floorplan place cts grt route final views image check
 .DEFAULT_GOAL := release
 
-# Release 1.8's layout: release 1.7's, from the copy with release 1.7's patches, with its ECO stages.
-release: r18-final
+# Release 1.9's layout: release 1.7's, from the copy with release 1.7's patches, with its ECO stages.
+release: r19-final
 
 # Release 1.2's layout, from rtl/, and the stages of whichever copy RTL_FILES names.
 all: final check
@@ -77,14 +78,14 @@ $(FINAL).gds: $(FLOW_RESULTS)/6_final.gds $(OUTLINE) flow/fill.py
 	  > $(FINAL)_front_fill.log 2>&1 || { tail -5 $(FINAL)_front_fill.log; exit 1; }
 
 # HAND-OFF VIEWS
-# GDS, netlist, LEF and Liberty at three corners of the layout handed on (release 1.8's), its SPEF at each corner
+# GDS, netlist, LEF and Liberty at three corners of the layout handed on (release 1.9's), its SPEF at each corner
 # from sign-off's own extraction, and the constraints of each mode with their sourced files written in.
 VIEWS = $(BUILD)/views
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES = func shift bist capture
 VIEW_PARASITICS = $(BUILD)/signoff/views/parasitics
 
-views: $(R18_BUILD)/final.done $(addprefix $(VIEWS)/castine_chip,.lef _slow.lib _typ.lib _fast.lib .v .gds) \
+views: $(R19_BUILD)/final.done $(addprefix $(VIEWS)/castine_chip,.lef _slow.lib _typ.lib _fast.lib .v .gds) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/castine_chip_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/castine_chip_$(mode).sdc)
 
@@ -158,20 +159,24 @@ check: $(FLOW_RESULTS)/3_5_place_dp.def
 	python3 flow/check_floorplan.py --def $< --config flow/config.mk --netlist $(SYNTH_NETLIST)
 
 # SIGN-OFF
-# Release 1.8 from a clean checkout: release 1.7's layout of the copy with release 1.7's patches with its ECO stage on
-# sign-off's own parasitics, the ECO stage that draws its core rings again, the release configuration whole at the
-# release bar, the own checks from the copy on that layout, the TopMetal2 wide-line space on its GDS, and the views
-# and their read-back. The release bar runs every check of a whole run and judges the benches' figures by the
-# design's own bench alone; the extra bench's runs are an own check here. Each step after the layout runs even when
-# an earlier one fails, and the target fails if any did. Releases 1.2 to 1.6 are rebuilt by the targets after it and
-# by r15-final, r15-checks, r16-final and r16-checks, and release 1.7's checks by r17-checks, which are no part of
-# it.
-.PHONY: signoff frozen release-1.3 release-1.4 eco-checks metal-checks r15-checks r16-checks r17-checks r18-checks
-signoff: $(R18_BUILD)/final.done
+# Release 1.9 from a clean checkout: release 1.7's layout of the copy with release 1.7's patches with its ECO stage on
+# sign-off's own parasitics, release 1.8's ECO stage that draws its core rings again, release 1.9's ECO stage that
+# draws the reset paths to the frame-store pins again, the release configuration whole at the release bar, the own
+# checks from the copy on that layout, the equivalence proof of the final netlist, the TopMetal2 wide-line space on
+# its GDS, the reset paths to the frame-store pins, and the views and their read-back. The release bar runs every
+# check of a whole run and judges the benches' figures by the design's own bench alone; the extra bench's runs are
+# an own check here. Each step after the layout runs even when an earlier one fails, and the target fails if any
+# did. Releases 1.2 to 1.6 are rebuilt by the targets after it and by r15-final, r15-checks, r16-final and
+# r16-checks, and the checks of releases 1.7 and 1.8 by r17-checks and r18-checks, which are no part of it.
+.PHONY: signoff frozen release-1.3 release-1.4 eco-checks metal-checks r15-checks r16-checks r17-checks r18-checks \
+  r19-checks r19-equiv
+signoff: $(R19_BUILD)/final.done
 	signoff run $(RELEASE_CONFIG) -D build=$(BUILD) --release -j $(THREADS) --out $(BUILD)/signoff/castine; \
 	  status=$$?; \
-	  $(MAKE) --no-print-directory r18-checks || status=1; \
+	  $(MAKE) --no-print-directory r19-checks || status=1; \
+	  $(MAKE) --no-print-directory r19-equiv || status=1; \
 	  $(MAKE) --no-print-directory check-wide-spacing || status=1; \
+	  $(MAKE) --no-print-directory check-fs-reset || status=1; \
 	  $(MAKE) --no-print-directory views check-views || status=1; exit $$status
 
 # Release 1.2's layout with its ECO stage, as release 1.2's make signoff built it.
@@ -273,21 +278,46 @@ r17-checks: $(R17_BUILD)/final.done
 	    || status=1; \
 	  exit $$status
 
-# Release 1.8's checks, from release 1.7's copy on the layout handed on and sign-off's extraction of it, in release
-# 1.8's build folder. The netlist of synthesis is release 1.7's.
+# Release 1.8's checks, from release 1.7's copy on release 1.8's layout and sign-off's extraction of it, which
+# release 1.9's layout rule makes, in release 1.8's build folder. The netlist of synthesis is release 1.7's. They are
+# not part of make signoff.
 R18_CHECK_VARS = BUILD=$(abspath $(R18_BUILD))/checks THREADS=$(THREADS) SYNTH_NETLIST=$(abspath $(R17_BUILD))/synth/castine_chip.v \
-  CHECK_NETLIST=$(abspath $(HANDOFF)).v CHECK_DEF=$(abspath $(HANDOFF)).def CHECK_SPEF=$(abspath $(HANDOFF)).spef \
-  CHECK_SDC=$(abspath $(HANDOFF)).sdc CHECK_SPEF_DIR=$(abspath $(BUILD))/signoff/castine/parasitics
+  CHECK_NETLIST=$(abspath $(R18_FINAL)).v CHECK_DEF=$(abspath $(R18_FINAL)).def CHECK_SPEF=$(abspath $(R18_FINAL)).spef \
+  CHECK_SDC=$(abspath $(R18_FINAL)).sdc CHECK_SPEF_DIR=$(abspath $(R18_SIGNOFF_PARASITICS))
 
-r18-checks: $(R18_BUILD)/final.done
+r18-checks: $(R19_BUILD)/final.done
 	status=0; \
 	  $(MAKE) --no-print-directory -C $(R17_SRC) $(R18_CHECK_VARS) checks || status=1; \
 	  $(MAKE) --no-print-directory -C $(R17_SRC) $(R18_CHECK_VARS) power-report || status=1; \
-	  python3 $(R17_SRC)/scripts/run_extra_bench.py --config $(RELEASE_CONFIG) --var build=$(abspath $(BUILD)) \
+	  python3 $(R17_SRC)/scripts/run_extra_bench.py --config signoff/castine-r18.toml --var build=$(abspath $(BUILD)) \
 	    --work $(abspath $(R18_BUILD))/checks/extra_bench --sim='$(CHECK_SIM)' --sim-netlist='$(CHECK_SIM_NETLIST)' \
+	    || status=1; \
+	  $(MAKE) --no-print-directory check-delay-sim DELAY_SIM_NETLIST=$(abspath $(R18_FINAL)).v \
+	    DELAY_SIM_PARASITICS=$(abspath $(R18_SIGNOFF_PARASITICS)) DELAY_SIM_WORK=$(abspath $(R18_BUILD))/checks/delay_sim \
+	    || status=1; \
+	  exit $$status
+
+# Release 1.9's checks, from release 1.7's copy on the layout handed on and sign-off's extraction of it, in release
+# 1.9's build folder. The netlist of synthesis is release 1.7's.
+R19_CHECK_VARS = BUILD=$(abspath $(R19_BUILD))/checks THREADS=$(THREADS) SYNTH_NETLIST=$(abspath $(R17_BUILD))/synth/castine_chip.v \
+  CHECK_NETLIST=$(abspath $(HANDOFF)).v CHECK_DEF=$(abspath $(HANDOFF)).def CHECK_SPEF=$(abspath $(HANDOFF)).spef \
+  CHECK_SDC=$(abspath $(HANDOFF)).sdc CHECK_SPEF_DIR=$(abspath $(BUILD))/signoff/castine/parasitics
+
+r19-checks: $(R19_BUILD)/final.done
+	status=0; \
+	  $(MAKE) --no-print-directory -C $(R17_SRC) $(R19_CHECK_VARS) checks || status=1; \
+	  $(MAKE) --no-print-directory -C $(R17_SRC) $(R19_CHECK_VARS) power-report || status=1; \
+	  python3 $(R17_SRC)/scripts/run_extra_bench.py --config $(RELEASE_CONFIG) --var build=$(abspath $(BUILD)) \
+	    --work $(abspath $(R19_BUILD))/checks/extra_bench --sim='$(CHECK_SIM)' --sim-netlist='$(CHECK_SIM_NETLIST)' \
 	    || status=1; \
 	  $(MAKE) --no-print-directory check-delay-sim || status=1; \
 	  exit $$status
+
+# The final netlist of the layout handed on against the copy's RTL, as the placed netlist is proved, since release
+# 1.9's ECO stage changed cells after placement.
+r19-equiv: $(R19_BUILD)/final.done
+	$(R17_MAKE) equiv-place EQUIV_PLACED_DB=$(abspath $(HANDOFF)).odb EQUIV_DIR=$(abspath $(R19_BUILD))/equiv \
+	  EQUIV_REF=$(abspath $(R17_BUILD))/equiv/ref/ref.v
 
 # TOPMETAL2 WIDE-LINE SPACE
 # The kit's recommended rule TM2.bR on the GDS handed on, which sign-off's DRC of this die does not show. Any other
@@ -298,15 +328,31 @@ WIDE_SPACING_GDS ?= $(HANDOFF).gds
 check-wide-spacing:
 	python3 scripts/check_wide_spacing.py --gds $(WIDE_SPACING_GDS)
 
+# FRAME-STORE PIN RESETS
+# The paths from core_rst_n and vin_rst_n to fs_drop and fs_repeat at the slow corner with the constraints' derates,
+# on the netlist handed on and sign-off's extraction of it, against the interface specification's 9 ns. Another
+# layout can be given, such as release 1.8's (FS_RESET_NETLIST=build/release-1.8/flow/6_final.v
+# FS_RESET_SPEF=build/signoff/r18-routed/parasitics/slow_1p08V_125C.spef FS_RESET_OUT=build/release-1.8/checks/fs_reset).
+FS_RESET_NETLIST ?= $(HANDOFF).v
+FS_RESET_SPEF ?= $(BUILD)/signoff/castine/parasitics/slow_1p08V_125C.spef
+FS_RESET_OUT ?= $(R19_BUILD)/checks/fs_reset
+
+.PHONY: check-fs-reset
+check-fs-reset:
+	NETLIST=$(abspath $(FS_RESET_NETLIST)) SPEF=$(abspath $(FS_RESET_SPEF)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  OUT_DIR=$(abspath $(FS_RESET_OUT)) sta -no_init -no_splash -exit scripts/check_fs_reset_timing.tcl
+
 # The reset offset sweeps of release 1.7's bench on the netlist handed on, with the delays of sign-off's
 # parasitics at the slow and fast corners.
-DELAY_SIM_PARASITICS = $(abspath $(BUILD))/signoff/castine/parasitics
+DELAY_SIM_NETLIST ?= $(abspath $(HANDOFF)).v
+DELAY_SIM_PARASITICS ?= $(abspath $(BUILD))/signoff/castine/parasitics
+DELAY_SIM_WORK ?= $(abspath $(R19_BUILD))/checks/delay_sim
 
 .PHONY: check-delay-sim
 check-delay-sim: r17-rtl
-	python3 scripts/run_delay_sim.py --netlist $(abspath $(HANDOFF)).v \
+	python3 scripts/run_delay_sim.py --netlist $(DELAY_SIM_NETLIST) \
 	  --corner slow_1p08V_125C=$(DELAY_SIM_PARASITICS)/slow_1p08V_125C.spef \
 	  --corner fast_1p32V_m40C=$(DELAY_SIM_PARASITICS)/fast_1p32V_m40C.spef \
 	  --runs reset_vin reset_ring --src $(abspath $(R17_SRC)) --platform-dir $(PLATFORM_DIR) \
 	  --threads $(THREADS) --plusarg=+period_ns=7.407 --sim='$(CHECK_SIM)' --sim-sdf='$(CHECK_SIM_SDF)' \
-	  --work $(abspath $(R18_BUILD))/checks/delay_sim
+	  --work $(DELAY_SIM_WORK)

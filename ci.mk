@@ -1,7 +1,7 @@
 SIGNOFF_CONFIG = signoff/castine.toml
-# The design as released is release 1.8, a layout of the copy with release 1.7's patches that release 1.8's
+# The design as released is release 1.9, a layout of the copy with release 1.7's patches that release 1.9's
 # configuration names.
-RELEASE_CONFIG = signoff/castine-r18.toml
+RELEASE_CONFIG = signoff/castine-r19.toml
 
 .PHONY: ci ci-bench ci-model ci-flow ci-early extra-bench
 
@@ -25,7 +25,7 @@ extra-bench: r17-rtl
 
 # The release's synthesis and flow through placement, the equivalence proofs of the synthesized and placed
 # netlists against the copy with release 1.7's patches, and the floorplan and scan check, in the copy's own build
-# folder. Release 1.8 keeps release 1.7's placement.
+# folder. Release 1.9 keeps release 1.7's placement but for the cells of its ECO stage.
 ci-flow: r17-rtl
 	$(R17_MAKE) synth place equiv check
 

@@ -56,6 +56,17 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/corner_rc.tcl
 # targets leave it off.
 export CROSSED_RESET_TIMING ?= 0
 
+# FRAME-STORE PIN RESETS
+# From release 1.9 on, the stages that repair for timing also bound the paths from core_rst_n and vin_rst_n to
+# fs_drop and fs_repeat to the interface specification's 9 ns (flow/fs_reset_paths.tcl), which needs the crossed-reset
+# hook. The layouts of releases 1.2 to 1.8 were built without it. Release 1.9's ECO stage (flow/fs_reset_eco.tcl)
+# draws the path's repeater chains with this buffer every segment of this length (um), and sizes the gate of both
+# resets to this cell.
+export FS_RESET_TIMING ?= 0
+export FS_RESET_BUFFER ?= sg13g2_buf_16
+export FS_RESET_SEGMENT ?= 650
+export FS_RESET_GATE ?= sg13g2_and2_2
+
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place.tcl

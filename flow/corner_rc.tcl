@@ -21,3 +21,8 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
 if {[info exists ::env(CROSSED_RESET_TIMING)] && $::env(CROSSED_RESET_TIMING)} {
   source [file join [file dirname [info script]] crossed_resets.tcl]
 }
+
+# FRAME-STORE PIN RESETS
+if {[info exists ::env(FS_RESET_TIMING)] && $::env(FS_RESET_TIMING)} {
+  source [file join [file dirname [info script]] fs_reset_paths.tcl]
+}

@@ -1,11 +1,12 @@
 # ECO STAGES
-# What the ECO stages share (flow/eco.tcl, flow/ring_eco.tcl): the final layout with sign-off's parasitics of it, the
+# What the ECO stages share (flow/eco.tcl, flow/ring_eco.tcl, flow/fs_reset_eco.tcl): the final layout with sign-off's parasitics of it, the
 # timing report, and the outputs of the changed database with its extraction, judged again on sign-off's parasitics
 # with this extraction for the rerouted nets.
 set ::eco_flow_dir [file dirname [file normalize [info script]]]
 
 # The final layout and its constraints. Timing is judged on the sign-off extraction of the routed layout, which reads
-# slower than the flow's own, with the crossed-reset paths timed where CROSSED_RESET_TIMING is set.
+# slower than the flow's own, with the crossed-reset paths timed where CROSSED_RESET_TIMING is set and the reset
+# paths to the frame-store pins where FS_RESET_TIMING is.
 proc load_eco_design {} {
   load_design 6_final.odb 6_final.sdc
   set_propagated_clock [all_clocks]
@@ -13,6 +14,9 @@ proc load_eco_design {} {
   read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
   if {[info exists ::env(CROSSED_RESET_TIMING)] && $::env(CROSSED_RESET_TIMING)} {
     source [file join $::eco_flow_dir crossed_resets.tcl]
+  }
+  if {[info exists ::env(FS_RESET_TIMING)] && $::env(FS_RESET_TIMING)} {
+    source [file join $::eco_flow_dir fs_reset_paths.tcl]
   }
 }
 
@@ -22,6 +26,91 @@ proc report_eco_timing { label } {
   report_worst_slack -min -digits 3
   report_tns -digits 3
   report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout} -digits 3
+}
+
+# The master, place and orientation of every instance, by name, before the edits.
+proc eco_instances {} {
+  set instances {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set instances [$inst getName] "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+  }
+  return $instances
+}
+
+# Only the cells and nets of the edits may change, so every cell that was there before them and keeps its master
+# is locked while the new and resized cells are legalized, and the stage stops if one of them has moved. Returns
+# the changed and added cells.
+proc legalize_changed { instances } {
+  set changed {}
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { [dict exists $instances $name] && [lindex [dict get $instances $name] 0] eq [[$inst getMaster] getName] } {
+      if { [$inst getPlacementStatus] eq "PLACED" } {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  puts "ECO cells changed or added: [llength $changed]"
+  foreach inst $changed {
+    puts "  [$inst getName] [[$inst getMaster] getName]"
+  }
+
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set moved {}
+  foreach inst $locked {
+    if { "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]" ne [dict get $instances [$inst getName]] } {
+      lappend moved [$inst getName]
+    }
+  }
+  if { [llength $moved] } {
+    error "ECO moved [llength $moved] cells that it did not change: [lrange $moved 0 9]"
+  }
+  return $changed
+}
+
+# The signal nets on the given cells, as a dict from each net's name to the net.
+proc eco_cell_nets { cells } {
+  set nets {}
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
+        continue
+      }
+      dict set nets [$net getName] $net
+    }
+  }
+  return $nets
+}
+
+# The wires of every touched net are removed, so that the incremental global route gives them new guides and the
+# detailed router draws them again from the moved pins; the fillers then go back.
+proc route_touched { eco_dir touched } {
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO nets rerouted: [dict size $touched]"
+
+  global_route -end_incremental
+  detailed_route -output_drc $eco_dir/eco_route_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  check_antennas -report_file $eco_dir/eco_antenna.rpt
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
 }
 
 # touched is a dict from the name of each rerouted net to its net.

@@ -9,6 +9,15 @@ read_def $::env(DEF_FILE)
 # The supply grid would cover the cells, so it is left out of the picture.
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
+# HIGHLIGHT_NETS, where set, names nets by glob patterns to be drawn highlighted over the cells, without the other
+# nets' wires.
+if {[info exists ::env(HIGHLIGHT_NETS)]} {
+  gui::set_display_controls "Nets/Signal" visible false
+  gui::set_display_controls "Nets/Clock" visible false
+  foreach pattern $::env(HIGHLIGHT_NETS) {
+    select -type Net -name $pattern -highlight 0
+  }
+}
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,6 +1,7 @@
 set modes {func shift bist capture}
 set corners {slow_1p08V_125C fast_1p32V_m40C}
 set script [file normalize [info script]]
+source [file join [file dirname $script] sta_inputs.tcl]
 
 # DRIVER
 # Each mode and corner is timed in a session of its own, which runs this script again, because one timing
@@ -76,17 +77,7 @@ if {![info exists ::env(RESET_TIMING_MODE)]} {
       # Antenna diodes in the SPEF
       if {[llength $missing]} {
         if {![dict size $diodes]} {
-          set indices {}
-          set handle [open $::env(SPEF_DIR)/$corner.spef]
-          while {[gets $handle line] >= 0} {
-            if {[regexp {^\*(\d+) (ANTENNA_\d+)$} $line -> index name]} {
-              dict set indices $index $name
-            } elseif {[regexp {^\*I \*(\d+):\w+ I \*D sg13g2_antennanp$} $line -> index]
-                      && [dict exists $indices $index]} {
-              dict set diodes [dict get $indices $index] 1
-            }
-          }
-          close $handle
+          set diodes [spef_antenna_diodes $::env(SPEF_DIR)/$corner.spef]
         }
         foreach name [lsort -unique $missing] {
           if {![dict exists $diodes $name]} {
@@ -182,39 +173,8 @@ set sta_recovery_removal_checks_enabled 1
 set sta_preset_clear_arcs_enabled 1
 
 # PARASITICS
-# Every loaded net must be annotated. A pad's outside pin and its port share a net with no wire.
 set report $out_dir/$mode.$corner.annotation.rpt
-report_parasitic_annotation -report_unannotated > $report
-set handle [open $report]
-set section ""
-while {[gets $handle line] >= 0} {
-  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count section]} {
-    continue
-  }
-  if {$section eq "" || ![regexp {^ (\S+)$} $line -> name]} {
-    fault "unparsed line in $report: $line"
-    continue
-  }
-  if {[get_ports -quiet $name] ne ""} {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    fault "unannotated driver $name is not in the netlist"
-    continue
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq "" || $net eq "NULL"} {
-    continue
-  }
-  if {[get_ports -quiet -of_objects $net] ne ""} {
-    continue
-  }
-  if {[llength [get_pins -quiet -of_objects $net -filter "direction==input"]] > 0} {
-    fault "net [get_full_name $net] has no parasitics ($section driver $name)"
-  }
-}
-close $handle
+check_annotation $report
 
 # CROSSED-RESET FLOPS
 # The output register of each synchronizer that samples the other side's reset pin is the one whose loads lie
