@@ -38,16 +38,17 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v $(OUTLINE) $(wildca
 	$(FLOW) floorplan
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/global_place.tcl flow/register_sites.tcl flow/scan_stitch.tcl \
-  flow/corner_rc.tcl flow/crossed_resets.tcl
+  flow/corner_rc.tcl flow/crossed_resets.tcl flow/fs_reset_paths.tcl
 	rm -f $(FLOW_RESULTS)/3_*
 	$(FLOW) place
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_repair.tcl flow/corner_rc.tcl flow/crossed_resets.tcl
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_repair.tcl flow/corner_rc.tcl flow/crossed_resets.tcl \
+  flow/fs_reset_paths.tcl
 	rm -f $(FLOW_RESULTS)/4_*
 	$(FLOW) cts
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route.tcl flow/corner_rc.tcl flow/crossed_resets.tcl \
-  flow/congestion.tcl
+  flow/fs_reset_paths.tcl flow/congestion.tcl
 	rm -f $(FLOW_RESULTS)/5_*
 	$(FLOW) grt
 
@@ -113,11 +114,13 @@ ECO_FLOW = $(FLOW) RESULTS_DIR=$(abspath $(ECO_DIR)) OBJECTS_DIR=$(abspath $(ECO
 .PHONY: eco
 eco: $(ECO_DIR)/6_final.gds
 
-# ECO_SCRIPT names the stage's script: flow/eco.tcl repairs setup, and flow/ring_eco.tcl draws the grid again with
-# the core rings CORE_RING_SPACING apart and routes the nets that the new grid reaches.
+# ECO_SCRIPT names the stage's script: flow/eco.tcl repairs setup, flow/ring_eco.tcl draws the grid again with the
+# core rings CORE_RING_SPACING apart and routes the nets that the new grid reaches, and flow/fs_reset_eco.tcl draws
+# the reset paths to the frame-store pins again.
 ECO_SCRIPT ?= flow/eco.tcl
 
-$(ECO_DIR)/6_final.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_SCRIPT) flow/eco_common.tcl flow/crossed_resets.tcl flow/pdn.tcl
+$(ECO_DIR)/6_final.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_SCRIPT) flow/eco_common.tcl flow/crossed_resets.tcl \
+  flow/fs_reset_paths.tcl flow/pdn.tcl
 	mkdir -p $(ECO_DIR)
 	rm -f $(ECO_DIR)/6_*
 	ECO_DIR=$(abspath $(ECO_DIR)) ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
