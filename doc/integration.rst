@@ -48,7 +48,12 @@ Release 1.8 is release 1.7's final layout with the VDD and VSS core rings drawn 
 instead of 3 um, as the kit's recommended rule TM2.bR asks of the 10 um rings on TopMetal2
 (Castine-VSC design plan, Release 1.8). Its cells and placement are release 1.7's, and two signal
 nets beside the outer ring were routed again. Nothing changes at the ports or in the pad map, and
-it carries no spare cells. Its status and figures are those of the run record "Release 1.8". The open
+it carries no spare cells. Its status and figures are those of the run record "Release 1.8".
+
+Release 1.9 is release 1.8's final layout with the paths from core_rst_n and vin_rst_n to fs_drop
+and fs_repeat drawn again, so that the pins fall within the interface specification's 9 ns of a
+reset pin's fall (Castine-VSC design plan, Release 1.9). Its change at the ports is under Changes
+in release 1.9, and its status and figures are those of the run record "Release 1.9". The open
 items are listed at the end.
 
 Die and supplies
@@ -420,7 +425,9 @@ functional budgets and the same figures.
      - +0.160
 
 * The reset pins are asynchronous inputs, bounded inside the chip to one core_clk period from the
-  pad to their synchronizers. They need no timing relation to any clock on the board.
+  pad to their synchronizers. They need no timing relation to any clock on the board. Their paths
+  to fs_drop and fs_repeat are bounded at the interface specification's 9 ns (Requests), which the
+  own check ``make check-fs-reset`` measures on the layout handed on.
 * test_mode and scan_en are static in operation. scan_en changes only between shift and capture.
 * fs_drop and fs_repeat have the least setup margin, 0.435 ns at the slow corner on fs_drop. Their
   boundary flops sit in the southwest corner of the core beside their pads. The frame store's
@@ -745,10 +752,19 @@ underruns alone for that field. Releases 1.5 and 1.6 could overrun the elastic b
 field's rows that the reader had passed, raise fs_drop and count it in ELASTIC_OVERRUN and
 DROP_REQUESTS, which blacked out one more output field.
 
+Changes in release 1.9
+======================
+
+What a legal use shows at the ports is unchanged but for one time: after a fall of core_rst_n or
+vin_rst_n, fs_drop and fs_repeat are low within the interface specification's 9 ns again. On the
+layouts of releases 1.7 and 1.8 they took up to 10.35 ns at the slow corner with the constraints'
+derates, so a frame store that samples the pins twice could see a request cut by a reset 9 ns
+before its second sampling edge as whole, or one pin alone as a drop or a repeat.
+
 Spare cells
 ===========
 
-The layouts of releases 1.5 to 1.8 carry no spare cells. What follows holds for releases 1.3 and 1.4.
+The layouts of releases 1.5 to 1.9 carry no spare cells. What follows holds for releases 1.3 and 1.4.
 
 Release 1.3 carries 1,160 spare cells for later metal-only changes, in 58 clusters on a 150 um grid
 over the standard-cell area, clear of the SRAM column and its channels, the keep-out and the pads.
@@ -811,13 +827,6 @@ the rerouted nets.
 Open items
 ==========
 
-* The fall of fs_drop and fs_repeat after a reset pin's fall, bounded at 9 ns (interface
-  specification, Requests), is timed neither by the layout flow nor by sign-off. Only the reset
-  sweeps with the layout's delays check it. On release 1.8's layout, whose cells and wires are
-  release 1.7's, the slow-corner sweep shows the pins low 8.675 ns after vin_rst_n falls, more
-  than the 8.5 ns that the specification gives for the pads and the reset tree, and the timer gives
-  9.44 ns from the port without derates. A trial layout of the same copy gave 9.82 ns in the timer and
-  failed the sweep (run record "Release 1.8").
 * Sign-off's DRC of this die does not show the kit's recommended rule TM2.bR. The project's own
   check ``make check-wide-spacing`` stands in for that rule on the GDS handed on.
 * core_rst_n still asserts asynchronously into the ring node's response register, so a core reset

@@ -520,8 +520,8 @@ Requests
 * The frame store takes a request at the first rising edge of vin_clk at which either pin is high.
   A pulse cut short by a reset is therefore a whole request or none.
 * A reset clears the two pins asynchronously, within 9 ns of its pin's fall (the input pad, the
-  reset tree and the output pads take up to 8.5 ns at the slow corner), and they may fall a few
-  hundred picoseconds apart. A reset whose pins fall within that skew of the first sampling edge
+  reset tree and the output pads take up to 7.43 ns at the slow corner with the constraints'
+  derates), and they may fall a few hundred picoseconds apart. A reset whose pins fall within that skew of the first sampling edge
   of a field request can therefore show the frame store one pin high, which it takes as a drop or a repeat. Its field sequence is
   then one field out, and the next field is discarded for its parity as under Field parity
   mismatch, with one black output field. A frame store that takes a pulse only when both pins hold

@@ -2020,12 +2020,9 @@ own pins. The router's checker then lists what the new shapes break, each signal
 is routed again, and the stage stops if a violation names no signal net, if any is left, or if any
 cell moved or changed.
 
-The stage keeps release 1.7's cells and wires because the fall of the fs pins after a reset pin's
-fall, which the interface specification bounds at 9 ns (Requests), is timed neither by the flow
-nor by sign-off, and only the reset sweeps with the layout's delays check it. On the layout handed
-on the slow-corner sweep shows the pins low 8.675 ns after vin_rst_n falls; a new layout of the
-same copy with the wider space placed its cells differently and failed that sweep (run record
-"Release 1.8").
+The stage keeps release 1.7's cells and wires because a new layout of the same copy with the wider
+space placed its cells differently and failed the reset sweep reset_vin with the layout's delays
+(run record "Release 1.8"). Release 1.9 mends the path that it failed on.
 
 *Test.* The own check ``make check-wide-spacing`` measures TM2.bR on the GDS handed on with
 KLayout's Python module (``scripts/check_wide_spacing.py``): the TopMetal2 drawing merged, less
@@ -2033,3 +2030,49 @@ inductor regions; its parts wider than 5.0 um (shrunk by 2.5 um and grown back);
 5.0 um between two edges that project onto each other by more than 50.0 um; and of those, each pair
 with one edge on a wide part along more than 50.0 um of the other. It fails on release 1.7's GDS
 with the two markers above and is part of make signoff.
+
+Release 1.9
+===========
+
+Release 1.9 is release 1.8's final layout with the paths from the reset pins to fs_drop and
+fs_repeat drawn again. It changes no RTL and no test. An ECO stage replaces the buffers of those
+paths and sizes up one gate; every other cell keeps its master and place.
+
+Reset paths to the frame-store pins
+-----------------------------------
+
+*Rule.* The interface specification, Requests and Resets: a fall of core_rst_n or vin_rst_n clears
+fs_drop and fs_repeat within 9 ns. The requirements time every figure at the pins at the slow
+corner with the constraints' derates.
+
+*Cause.* The path runs from the reset pad through the gate that joins both resets, the clear pin
+and output of the frame-store port's reset synchronizer, and the clear pins of the two pad flops
+to the output pads. No stage timed it: the crossing constraints bound the reset pins only up to the
+first clear pin, and the crossed-reset hook keeps the clear-to-output arcs of the three crossed-reset
+cones alone. Placement put the synchronizer at (1,460, 1,113) um, 1.7 mm from the pad flops beside
+their pads in the southwest, and repair strung 17 buffers on that wire, eleven of them the smallest.
+The gate took each reset at the end of its shared tree, 11 buffers after core_rst_n's pad and 8 after
+vin_rst_n's. On release 1.8's layout the path took 10.345 ns from core_rst_n and 9.915 ns from
+vin_rst_n.
+
+*Change.* The hook ``flow/fs_reset_paths.tcl`` keeps the clear-to-output arcs of the synchronizer's
+output flop and of the two pad flops, and bounds the path from both reset pins to both pins at 9 ns.
+The bound ends at the pins on each pin's net, the output pad's pin and the bond pad's, since the
+timer takes a pin's output delay off a bound that ends at the pin itself; the pin's own end from the
+reset pins is dropped there. The hook runs after the crossed-reset hook where ``FS_RESET_TIMING`` is
+set, in placement, the clock tree stage, global route and the ECO stages, so a new layout closes the
+bound. The ECO stage ``flow/fs_reset_eco.tcl`` reads release 1.8's final database with the hook
+and sign-off's extraction of that layout. It takes out the 17 buffers between the synchronizer's
+output and the pad flops' clear pins, walking back from those pins while a buffer's net feeds the
+chain alone. It then draws three repeater chains of sg13g2_buf_16 on straight lines, one repeater at
+the source and one every 650 um: three from the synchronizer's output to the pad flops' clear pins,
+three from core_rst_n's input pad and four from vin_rst_n's to their inputs of the gate, which moves
+from sg13g2_and2_1 to sg13g2_and2_2. The reset trees keep their other loads. The new cells are
+legalized with every other cell locked, the 17 nets on them are routed again, and the stage stops if
+a cell that it did not change has moved.
+
+*Test.* The own check ``make check-fs-reset`` (``scripts/check_fs_reset_timing.tcl``) times the four
+paths from a reset pin's fall to a pin's fall on the netlist handed on with sign-off's slow-corner
+extraction, every clear-to-output arc enabled and the derates of 0.95 and 1.05 set again. It fails
+on release 1.8's layout (10.345 ns) and is part of make signoff. The reset sweeps with the layout's
+delays keep their 9.0 ns check.

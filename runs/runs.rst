@@ -287,6 +287,31 @@ extraction. The records of the runs that decided something stand beside this tab
      - release 1.7's
      - 0 (router and sign-off)
      - 37,247 placed cells; 662,002 um2 of standard cells (59 %)
+   * - release 1.9, first ECO stage
+     - ECO stage on release 1.8's final database, stopped: the flow's repair buffered the reset
+       paths to the frame-store pins after the chain was taken out, changed cells across the design
+       and still missed the 9 ns bound by 0.533 ns in its estimates, and seven cells that it had not
+       changed moved
+     - working build, before commit 8e161b3
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - release 1.9, make signoff
+     - make signoff of a clean checkout: release 1.8's final layout with the ECO stage of the reset
+       paths to the frame-store pins (17 buffers out, 10 repeaters in, one gate sized, 17 nets routed
+       again); the release configuration's whole run at the release bar ended SIGNOFF PASS (30
+       checks); the own checks failed on scan capture alone, and the own check of the reset paths
+       to the frame-store pins read 7.425 ns at the worst against 9 ns
+     - commit c43774c
+     - +0.836
+     - 0
+     - +0.058 (func and bist), +0.079 (shift and capture)
+     - release 1.7's
+     - 0 (router and sign-off)
+     - 37,240 placed cells; 662,278 um2 of standard cells (59 %)
 
 (1) The kit's density rules fail without Activ and GatPoly fill, and a row of faults lies along
 y = 2125 um. The record of the first whole sign-off run gives the details.
